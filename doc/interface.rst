@@ -212,7 +212,7 @@ An access takes about 4 ``cfg_clk`` cycles plus 4 ``clk`` cycles from ``reg_req`
      - ``BLOCK_BASE``
      - read/write
      - 0
-     - Line address bits 33:2 of compressed block 0. Block ``s`` lies at line ``{BLOCK_BASE, 2'b00} + 2s``.
+     - Line address bits 33:2 of compressed block 0. Block ``s`` lies at line ``{BLOCK_BASE, 2'b00} + 2s``, modulo 2^34.
    * - 0x3
      - ``INVALIDATE``
      - write
@@ -224,7 +224,8 @@ Other addresses read 0 and ignore writes.
 Ordering of register writes and hits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A hit uses the ``LOD_BIAS`` and ``BLOCK_BASE`` values current when it is accepted on the hit link. A write applies to
+A hit uses the ``LOD_BIAS`` and ``BLOCK_BASE`` values current when it is accepted on the hit link. Cache tags do not
+hold the base, so software writes ``INVALIDATE`` after changing ``BLOCK_BASE``. A write applies to
 every hit accepted after ``reg_ack`` rises, and to none accepted before ``reg_req`` rises. A hit accepted between the
 two may see either value. An invalidation is applied between two hits. Hits accepted before ``reg_req`` rises use
 the old cache and edge table, hits accepted after ``reg_ack`` rises find both empty, and hits in between may see
@@ -240,7 +241,8 @@ Floating point
 ~~~~~~~~~~~~~~
 
 FP32 operations round to nearest, ties to even. A subnormal input is read as zero of the same sign, and a result
-that would be subnormal after rounding is flushed to zero of the same sign. Any NaN result is the quiet NaN
+whose magnitude, rounded to 24 significant bits with an unbounded exponent, is below 2^-126 is flushed to zero of
+the same sign. Any NaN result is the quiet NaN
 ``0x7FC00000``. An infinity times zero and the sum of opposite infinities are NaN.
 
 Decode depth
@@ -256,13 +258,13 @@ Decode depth
 Edge agreement
 ~~~~~~~~~~~~~~
 
-The edge table holds the depth of the 32 subtriangles most recently seen, in the order in which hits were
-accepted. For each hit, in that order:
+The edge table holds the depth of the 32 subtriangles most recently entered into it, in the order in which hits
+were accepted. For each hit, in that order:
 
 1. For each edge ``e``, the agreed level ``a_e`` is ``min(d, level(nbr_e))`` if ``nbr_e`` is in the table, and ``d``
-   otherwise. ``0xFFFFF`` is never in the table.
+   otherwise. A neighbor index of ``0xFFFFF`` never matches an entry.
 2. If ``subtri`` is in the table its level becomes ``d``. Otherwise ``subtri`` replaces the entry written longest ago
-   (entries are written in turn), with level ``d``.
+   (entries are written in turn), with level ``d``. Rewriting the level of an entry does not make it younger.
 
 Compressed block
 ~~~~~~~~~~~~~~~~
@@ -301,14 +303,14 @@ Lattice
 
 Level n has rows 0 to 2^n, and row R holds the vertices (R, K) for K = 0 to R. Vertex (R, K) of level n is vertex
 (2R, 2K) of level n+1. The anchors are A0 at (0, 0), A1 at (1, 0) and A2 at (1, 1) of level 0. A new vertex of
-level n+1, that is one with R or K odd, has two parents in level n:
+level m, that is one with R or K odd, has two parents in level m-1:
 
 .. list-table::
    :header-rows: 1
 
    * - R
      - K
-     - parents (in level n+1 coordinates)
+     - parents (in level m coordinates)
    * - odd
      - even
      - (R-1, K) and (R+1, K)
@@ -319,9 +321,10 @@ level n+1, that is one with R or K odd, has two parents in level n:
      - odd
      - (R-1, K-1) and (R+1, K+1)
 
-Its value is ``((p0 + p1 + 1) >> 1) + ((residual + bias_n) << shift_n)`` modulo 2^11, where the residual is the
-field read as unsigned. Edge 0 is the side K = 0, edge 1 the side R = 2^n and edge 2 the side K = R. On a new
-vertex that lies on edge ``e`` with ``a_e < n``, the second term is dropped and the value is the prediction alone.
+Its value is ``((p0 + p1 + 1) >> 1) + ((residual + bias_m) << shift_m)`` modulo 2^11, where the residual is the
+level-m field read as unsigned and ``bias_m`` is sign-extended. Edge 0 is the side K = 0, edge 1 the side R = 2^m
+and edge 2 the side K = R. On a new vertex of level m that lies on edge ``e`` with ``a_e < m``, the second term is
+dropped and the value is the prediction alone.
 
 Row beat content
 ~~~~~~~~~~~~~~~~
