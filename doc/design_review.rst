@@ -1,0 +1,90 @@
+Design review
+=============
+
+The plan was reviewed before design work by three reviewers who had no part in it and were given only the
+requirements and the plan. Each worked concrete cases through it, one looking at ordinary operation, one at limits
+and mode changes, and one at budgets. The table keeps every fault they could show, with the fix now in the plan
+(:doc:`plan`) and what covers it. A case found by two reviewers is one row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Back-to-back cached hits H1 and H2, freeze rising in the cycle in which H2's bank read returns. The read
+       capture still holds H1's words, because the frozen row-bus stage has not taken them, and H2 overwrites them.
+     - high
+     - Two-entry read capture per bank outside the freeze. The second entry takes a read that returns in a frozen
+       cycle and drains first. Bank enables are off while frozen.
+     - bench ``freeze`` (ready dropped in every phase), ``stalls`` scoreboard
+   * - DR-2
+     - Rows P then Q with ``isect_ready`` high then low. An output register that sees ready one cycle late loads Q
+       over an untaken P or sends P twice.
+     - high
+     - ``isect_ready`` drives the output register and a one-entry skid directly. The freeze register is set from
+       the skid's next state.
+     - bench ``stalls`` and ``freeze``
+   * - DR-3
+     - A request is on the L1 pins when the freeze starts and ``l1_req_ready`` stays high for ten frozen edges. The
+       frozen valid register repeats the request ten times.
+     - medium
+     - Every handshake register at a port is outside the freeze.
+     - bench L1 model fails on a reused id, ``freeze`` with ``l1_req_ready`` low and high
+   * - DR-4
+     - A miss sends id 0, ``rst_n`` pulses before L1 answers, a new miss reuses id 0 and receives the old block.
+     - medium
+     - The L1 side of the link is reset with ``rst_n``, stated as an integration requirement. The bench's L1 model
+       drops outstanding requests at ``rst_n``.
+     - bench ``resets``
+   * - DR-5
+     - A single pass-through beat repeats forever because its gated valid flop holds 1. A reset cannot reach the
+       gated valid flops, which stay unknown.
+     - medium
+     - Valid flops load every cycle, ungated and without reset. Only data flops are gated. The pass-through ignores
+       ``rst_n``.
+     - bench ``passthrough`` and ``resets``, four-state check
+   * - DR-6
+     - The first scheduler (three contexts, oldest first, every level in the lanes) finishes 51 to 52
+       microvertices a cycle at 16 lanes against the 64 required.
+     - high
+     - Four contexts, lowest level first then oldest, and a pre-decoder with its own vertex units for levels 1 to 3.
+     - scheduler cycle model, bench ``workload`` figure ``miss_vertices_per_cycle``
+   * - DR-7
+     - Reading residuals from the single-port staging store while vertices issue needs at least nine reads and two
+       writes in a lattice's share of cycles.
+     - medium
+     - Each context reads its block once into its own residual buffer.
+     - bench ``workload`` miss phase with L1 at one line a cycle
+   * - DR-8
+     - A run of cached hits on one row reads the same banks every cycle, and fill writes to those banks wait for as
+       long as the run lasts.
+     - medium
+     - A write that has lost its bank for two cycles takes it, at the cost of one read-path bubble.
+     - bench ``random`` and ``stalls`` (fills during cached traffic)
+   * - DR-9
+     - A staging read returns in a frozen cycle while the context's residual buffer is gated. The context captures
+       an unknown block.
+     - high
+     - Every SRAM read port, staging included, returns into a two-entry capture outside the freeze.
+     - bench ``stalls`` over the miss traffic, ``freeze`` during misses
+   * - DR-10
+     - A hit held by a long freeze adds a bias written after it was accepted. An invalidation during a freeze meets
+       gated tags and is lost while ``reg_ack`` completes.
+     - medium
+     - The port stage copies the settings into the hit. An invalidation stays pending until the tag and edge stages
+       advance, and is acknowledged only then.
+     - bench ``regs``
+   * - DR-11
+     - The middle channel of the first floorplan cannot hold the decoder's context registers.
+     - medium
+     - Band heights follow from the units' areas, and the residual buffers sit in the staging row's pin channels.
+     - floorplan check, placement utilization map
+
+The reviewers also corrected the reach budget of the freeze wires. Counting the scan flop's clock to output, the
+clock gate's enable setup and the gate's earlier clock, about 430 ps are left against about 335 ps needed. The placed
+timing of the freeze paths is the check.

@@ -1,0 +1,322 @@
+Kalimba-LOD design plan
+=======================
+
+Kalimba-LOD picks a level of detail for each displacement-micromesh hit and returns the matching row of decoded
+displacements. Traversal hands hit records in on the west edge. The block turns the ray cone into a decode depth,
+agrees shared edges with recently seen neighbors and looks the lattice up in an on-chip cache. A hit on a cached
+lattice reads one row and sends it east to the intersection unit. A miss fetches the subtriangle's compressed block
+from L1, the decode lanes rebuild the lattice level by level, the lattice is written into the cache and the hit is
+replayed. The block also carries traversal's node-return bus across the die in exactly two cycles.
+
+The block is one hardened level, ``kalimba_lod``, in ASAP7, closed at 1.41 GHz (709 ps) at SS, 0.63 V and 100 C. The
+ports, formats, registers and function are specified in :doc:`interface`.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Value
+     - Notes
+   * - ``clk``
+     - clock
+     - 709 ps
+     - everything but the register port
+   * - ``cfg_clk``
+     - clock
+     - 2.857 ns
+     - register port, asynchronous to ``clk``
+   * - ``rst_n``
+     - reset, active low
+     -
+     - ``clk`` domain
+   * - ``cfg_rst_n``
+     - reset, active low
+     -
+     - ``cfg_clk`` domain
+   * - ``func``
+     - mode
+     - both clocks at speed
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - mode
+     - both clocks at 10 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Setup uncertainty is 21 ps and hold uncertainty 8 ps on every clock in both modes. On-chip variation is modelled by
+derates of 5% early and late on cells and nets, and 10% on the SRAMs, whose only timing view is typical. Setup is
+closed at SS, and hold at SS and FF.
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer of its own domain. Only the
+registers that drive a handshake output (``hit_ready``, ``isect_valid``, ``l1_req_valid``, ``l1_rsp_ready`` and
+``reg_ack``) take the asynchronous assertion, so no port accepts a transfer once its reset pin is low. Every other
+register resets synchronously from the synchronized reset. This keeps them on plain scan flops, since no ASAP7
+scan flop has a reset pin. The scan script puts a mux ahead of the few asynchronous flops. In ``test_mode`` the
+synchronizers are bypassed, so the tester controls reset.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+     - Place
+   * - ``kl_hit_port``
+     - two-entry skid on the hit link, settings copied into each hit
+     - west edge
+   * - ``kl_footprint``
+     - cone width at the hit, depth 0 to 5 plus bias, row index
+     - west column
+   * - ``kl_edge_agree``
+     - 32-entry level table with its one-cycle update
+     - west column
+   * - ``kl_tags``
+     - 32 slot tags in flops, lookup, victim choice, slot locks
+     - west column
+   * - ``kl_miss_queue``
+     - hits waiting for a fill, replay into the read path
+     - west column
+   * - ``kl_l1_port``
+     - request issue, return skid, staging writes
+     - north edge
+   * - ``kl_staging``
+     - eight 256x64 SRAMs as one store of 512-bit lines
+     - north row
+   * - ``kl_decoder``
+     - decode contexts, scheduler, pre-decoder, parameter and parent broadcast
+     - middle channel
+   * - ``kl_lane``
+     - four vertex units, ``LANES`` copies
+     - cache channels
+   * - ``kl_cache``
+     - eight 256x128 banks, interleave, write buffer, read capture
+     - middle row
+   * - ``kl_packer``
+     - row alignment, output register and skid, freeze register
+     - east column
+   * - ``kl_node_pipe``
+     - the pass-through's two stages
+     - south band
+   * - ``kl_regs``
+     - register port, handshake into ``clk``, settings
+     - south band
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``kl_sram_256x128``, ``kl_sram_256x64``,
+``kl_clock_gate``, ``kl_sync`` and ``kl_reset_sync``). The SRAMs are the kit's ``fakeram_256x128`` and
+``fakeram_256x64``. Their simulation models are the project's own, with the pins of the kit's LEF.
+
+Cached hit pipeline
+-------------------
+
+A cached hit leaves as a row beat within 18 cycles of its acceptance, so that the intersection unit can schedule
+around that figure. The pipeline below takes 14, which leaves four cycles for wire stages that placement may ask
+for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+     - Unit
+   * - 1
+     - skid register at the port
+     - ``kl_hit_port``
+   * - 2 to 5
+     - width + spread x distance, multiply then add, each rounded
+     - ``kl_footprint``
+   * - 6
+     - compare with edge length x 2^-d for d = 0 to 5, add bias, clamp
+     - ``kl_footprint``
+   * - 7
+     - edge agreement: matched level read, minimum, write-back with bypass
+     - ``kl_edge_agree``
+   * - 8
+     - tag compare on 32 slots, row and word address
+     - ``kl_tags``
+   * - 9
+     - address to the banks
+     - ``kl_cache``
+   * - 10
+     - SRAM read
+     - ``kl_cache``
+   * - 11
+     - read capture beside the bank
+     - ``kl_cache``
+   * - 12
+     - row bus to the east column
+     - ``kl_packer``
+   * - 13
+     - alignment by 11-bit value, header
+     - ``kl_packer``
+   * - 14
+     - output register
+     - ``kl_packer``
+
+The row index from v is computed beside cycles 2 to 6. Edge agreement closes in one cycle because the next hit may
+be a neighbor.
+
+Cache
+-----
+
+The eight banks hold 2,048 words, split into 32 slots of 64 words. A depth-5 lattice of 561 values takes 51 words of
+eleven values. Word w of slot s lives in bank w mod 8 at address 8s + w div 8. A row has at most 33 values, so it
+spans at most four consecutive words, which lie in four different banks, and every row reads in one cycle.
+
+A tag holds the subtriangle index, the depth and the three agreed edge levels, so a lattice decoded with other edges
+is another entry. A slot is invalid, filling or valid, and a count of waiting hits locks it. The victim is the
+least recently used slot that is neither locked nor filling. With none free, the front end holds.
+
+An SRAM's read data is good only in the cycle after an enabled read. A read issued in the last cycle before a
+freeze therefore returns in the first frozen cycle, when the register after the bank still holds the previous row.
+Every SRAM read port, in the cache and in staging, returns into a two-entry capture outside the freeze. The second
+entry takes the read that returns in a frozen cycle and drains first on release, and the SRAM enables stay off
+while frozen. Hit reads win a bank over fill writes, and the write buffer holds the loser. A write that has lost
+for two cycles takes its bank, at the cost of one bubble on the read path, so a run of cached hits on one row cannot
+starve a fill.
+
+Misses and decoding
+-------------------
+
+A tag miss allocates a slot as filling, parks the hit in the miss queue and sends one L1 request for the block. A
+second hit on a filling slot joins the queue with no new request. The request id is the slot number. L1 returns
+the two lines of one request in order, but requests in any order. Each line is written across the eight staging
+banks. The L1 side of the link is reset with ``rst_n``, so no line returns for a request made before a reset.
+
+The decoder works on up to four lattices at once, one decode context each. A context holds the header, the agreed
+edges, its block's 1,024 bits and the last finished level (up to 153 values). It reads its block from staging once,
+so the single-port staging store is busy about four cycles per lattice and L1 fills never starve the lanes. A small
+pre-decoder with its own eight vertex units builds levels 1 to 3 (42 new vertices). The lanes take levels 4 and 5
+(516 new vertices). Each cycle the scheduler issues up to 4 x ``LANES`` new vertices from rows whose parents are
+ready, lowest level first and then oldest context. Per-triangle scale, bias and parent values are broadcast to the
+lanes from the middle channel and registered once in each channel. Finished values are packed eleven to a word and
+written to the slot, which then turns valid and releases its waiting hits as replays. Replays take the read path
+ahead of new hits. The decoder's own design and its cycle model are in :doc:`decoder`.
+
+The throughput target follows from the lattice size. At 16 lanes the block must finish 64 microvertices a cycle,
+so a depth-5 lattice (561 values) every 8.8 cycles. The lanes compute 516 of those values, 58.6 a cycle against 64
+vertex units, so they must be busy 92% of the time.
+
+Freeze
+------
+
+``isect_ready`` drives the load enables of the output register and its one-entry skid directly, since the output must
+know at each edge whether its beat was taken. With 285 ps outside, about 400 ps are left for that local logic. The
+freeze register is set from the skid's next state, so it is high in the cycle after a beat enters the skid, and in
+that cycle every ``clk`` register of the pipeline and every SRAM enable holds. One output beat plus one skid entry
+then cover every phase of ``isect_ready``. The L1 request register follows ``l1_req_ready`` the same way.
+
+The handshake registers at the ports (the hit and L1 return skids, the L1 request register, the output register and
+its skid), the pass-through and the register port are outside the freeze. Freeze reaches the logic through clock-gate
+enables, from eight copies of the freeze register at the east edge, one for each region, kept apart in synthesis.
+
+From the east edge to the west column is about 270 um, and that path is the block's reach risk. Of the 709 ps period,
+21 ps of uncertainty, about 35 ps of derate, the scan flop's clock to output (about 97 ps at SS), the clock gate's
+enable setup (about 64 ps) and the gate's earlier clock (about 60 ps) leave about 430 ps for wire and a four-level
+buffer tree, against about 335 ps needed.
+
+Register port and clock crossing
+--------------------------------
+
+The pins use a four-phase request and acknowledge in ``cfg_clk``. The ``cfg_clk`` side holds address, data and
+direction in a register and raises an internal request level. The ``clk`` side synchronizes it in two flops,
+performs the access in one cycle, holds any read data and raises an acknowledge level, which the ``cfg_clk`` side
+synchronizes into ``reg_ack``. The address, data and read data cross as held data, qualified by the synchronized
+levels. Settings live in the ``clk`` domain. The port stage copies every setting that a hit uses later into the hit,
+so a write never reaches a hit accepted before its request. An invalidation stays pending until the tag and edge
+stages next advance, is applied between two hits, and is acknowledged only then.
+
+Pass-through
+------------
+
+``node_in_*`` goes through stage A in the west quarter and stage B in the east quarter to ``node_out_*``. The two valid
+flops load every cycle, ungated and without reset, so a single beat never repeats and the valid bits are known two
+cycles after ``node_in_valid`` is. Only the 512 data flops of each stage are clock-gated by valid. The pass-through
+ignores ``rst_n``, is never frozen and always takes exactly two cycles, since traversal's bus has no ready. Its wires
+need a band of horizontal tracks, and its stages need flop sites, across the whole width.
+
+Size
+----
+
+``LANES`` is 16 as planned, and 6 to 20 is accepted. The estimate by unit is about 9,000 cells for the footprint unit,
+5,000 for edge agreement, 7,000 for tags and the miss queue, 4,000 for the L1 side, 22,000 for the decoder, 1,700 a
+lane, 7,500 for the cache and staging interfaces, 5,000 for the packer, 1,100 for the pass-through and 1,500 for the
+register port. That is about 89,000 cells at 16 lanes with about 30,000 flops. Trial synthesis counts the cells,
+and ``LANES`` is then set within its range to come nearest 82,000 placed cells.
+
+Floorplan
+---------
+
+At 82,000 cells with about 27,000 scan flops (0.36 um2 each), we expect about 14,800 um2 of cells. The SRAMs take
+16,850 um2 (eight of 16.72 x 84 um and eight of 16.72 x 42 um). At 62% utilization the core is then about
+51,000 um2, near 286 by 179 um at 1.6 to 1. Synthesis with scan recomputes the cell area, and the outline is fixed at
+RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, bottom to top
+     - Height
+     - Contents
+   * - south band
+     - about 16 um
+     - pass-through stages and tracks, register port, resets, scan and clock entry
+   * - cache row
+     - 84 um
+     - eight 256x128 SRAMs upright in four mirrored pairs, lanes and bank logic in the pin channels
+   * - middle channel
+     - about 31 um
+     - decoder: scheduler, pre-decoder, level buffers, broadcast drivers
+   * - staging row
+     - 42 um
+     - eight 256x64 SRAMs upright in four mirrored pairs, flush with the north edge under the L1 pins, the
+       contexts' residual buffers in the pin channels
+
+The band heights follow from the units' areas. Four contexts hold about 10,800 flops (about 3,900 um2 of scan flops),
+which the middle channel and the staging channels share at about 62% density. The south band holds only about
+600 um2 of cells, and the pass-through's 512 wires need about 14 um of M4 and M6 tracks.
+
+A west column of about 45 um holds the hit front end, and an east column of about 27 um the packer. SRAMs stand
+upright (R0 or MY) with their pins facing the channel of their pair, about 20 um wide, and lie flush with a core
+edge or at least 14 um from it, since shorter rows get no taps. Over an SRAM, M6 is the only horizontal signal
+layer, and it carries the row bus and the freeze wires. The pass-through's 513 pins on each side take the lowest
+60 um or so of the west and east edges on M4 and M6, at two tracks or more apart.
+
+The power grid straps M8 and M9 over M1 and M2 rails, sized for 3% static drop per rail at the workload's power, with
+3.5 mW on each 256x128 SRAM and 2 mW on each 256x64. Over the SRAMs it joins their M4 pins through M5 and leaves M6 to
+signals. ``clk`` enters at the middle of the south edge. SRAM clock pins hang on the register tree, and port
+registers stay within 30 ps of the mean arrival.
+
+Verification
+------------
+
+A Python reference model, written from :doc:`interface`, is bit-exact and generates the test cases. Two small Murphi
+models check the miss and replay protocol and the tag and edge-agreement pipeline cycle by cycle
+(:doc:`protocol`). The top-level testbench is written from the specification by an engineer who did not write the
+RTL (:doc:`verification`). Its workload prints the figures that sign-off reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+     - Bound
+   * - ``cached_hits_per_cycle``
+     - hits accepted per cycle over 2,000 cycles of all-cached hits, ``isect_ready`` high
+     - at least 1.0
+   * - ``miss_vertices_per_cycle``
+     - microvertices of finished lattices per cycle, steady back-to-back depth-5 misses, L1 at one line a cycle
+     - at least 4 per lane
+   * - ``lanes``
+     - the ``LANES`` setting
+     -
+   * - ``hit_latency_cycles``
+     - largest acceptance-to-row latency of a cached hit without contention
+     - at most 18
+   * - ``node_latency_cycles``
+     - pass-through latency seen at the ports
+     - exactly 2
