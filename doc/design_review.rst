@@ -76,8 +76,8 @@ and mode changes, and one at budgets. The table keeps every fault they could sho
      - A hit held by a long freeze adds a bias written after it was accepted. An invalidation during a freeze meets
        gated tags and is lost while ``reg_ack`` completes.
      - medium
-     - The port stage copies the settings into the hit. An invalidation stays pending until the tag and edge stages
-       advance, and is acknowledged only then.
+     - The port stage copies the settings into the hit. An invalidation travels the pipeline as a token between two
+       hits and is acknowledged only once it has cleared the tags.
      - bench ``regs``
    * - DR-11
      - The middle channel of the first floorplan cannot hold the decoder's context registers.

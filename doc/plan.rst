@@ -227,8 +227,10 @@ direction in a register and raises an internal request level. The ``clk`` side s
 performs the access in one cycle, holds any read data and raises an acknowledge level, which the ``cfg_clk`` side
 synchronizes into ``reg_ack``. The address, data and read data cross as held data, qualified by the synchronized
 levels. Settings live in the ``clk`` domain. The port stage copies every setting that a hit uses later into the hit,
-so a write never reaches a hit accepted before its request. An invalidation stays pending until the tag and edge
-stages next advance, is applied between two hits, and is acknowledged only then.
+so a write never reaches a hit accepted before its request. An invalidation enters the hit pipeline at the port as a token
+between two hits, clears the edge table as it leaves the footprint unit and the tags as it leaves edge agreement,
+and is acknowledged only then. Hits ahead of it use the old tables and hits behind it find them empty, whatever
+freezes and holds happen on the way.
 
 Pass-through
 ------------

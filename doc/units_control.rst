@@ -49,10 +49,13 @@ cost of some idle cycles near the limits.
    * - a forced cache write is due
      - the read path holds for that cycle
 
-An invalidation is applied in a cycle in which the front end advances (``inv_apply``). Valid slots turn invalid,
-and filling slots get their drop flag, so they still serve the hits already waiting and are then discarded. The
-tags do not hold the block base, so a hit that brings a base other than the previous hit's is handled as if an
-invalidation were applied just before it.
+An invalidation arrives as a token in place of a hit (``ea_inv``), in the order in which hits were accepted, and is
+applied when it leaves the edge agreement register. Valid slots turn invalid, and filling slots get their drop flag,
+so they still serve the hits already waiting and are then discarded. The tag stage reports the token to the register
+port with ``inv_apply``, which then acknowledges the access. The tags do not hold the block base, so a hit that
+brings a base other than the previous hit's is handled as if an invalidation were applied just before it. Software
+writes ``INVALIDATE`` after ``BLOCK_BASE`` anyway, so this only matters for the hits between the two writes, which
+then get lattices decoded from their own base rather than stale ones.
 
 Miss queue (``kl_miss_queue``)
 ------------------------------

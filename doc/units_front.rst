@@ -22,6 +22,16 @@ therefore depend only on the occupancy flags and ``front_run``, never on ``hit_v
 port. The settings a hit uses later (``LOD_BIAS`` and ``BLOCK_BASE``) are copied into the entry beside the record at
 acceptance. A register write can then never reach a hit accepted before it, however long that hit is held.
 
+An invalidation enters the pipeline at the hit port as a token in place of a hit, so it takes its place in the
+order of acceptance. When the port first sees ``inv_req``, it counts the records in its skid, and the token is
+handed on as soon as those records have gone ahead, in place of the next record. Records accepted later follow
+the token. The token carries no record and travels down the front end as a flag beside the valid bits. It empties
+the edge table as it leaves the last footprint stage and the tags as it leaves the edge agreement register, and
+the tag stage then reports it to the register port with ``inv_apply``. Every hit accepted before the request
+therefore uses the old table and cache, and every hit accepted after the acknowledge finds both empty, however long
+either was held. The token costs one hit slot, and ``inv_req`` stays high until the token has arrived, so a request
+sends exactly one token.
+
 ``hit_ready`` is cleared asynchronously by the synchronized ``rst_n``. The occupancy flags are cleared synchronously
 and ``hit_ready`` rises at the first edge after the synchronized reset releases, which is the third edge after the
 pin releases.
@@ -76,9 +86,10 @@ in the same edge, and for that entry the match is taken from a comparison with t
 table. In cycle 7 the unit then only ORs the matched levels, takes the minimum and decodes the write enables from
 registered vectors.
 
-An invalidation (``inv_apply``, always in a cycle in which the front end runs) clears every valid bit and the match
-vectors of the next hit, and wins over the write of the hit that leaves in the same edge. That hit still agrees its
-edges with the old table, so the invalidation falls between it and the next one.
+The invalidation token (``fp_inv``) clears every valid bit and the match vectors of the hit behind it in the edge
+at which it leaves the last footprint stage. It writes nothing and is passed on as ``ea_inv``. The hit ahead of it
+has already written the table, and the hit behind it searches the empty table, so the invalidation falls exactly
+between them.
 
 Register port (``kl_regs``)
 ---------------------------
@@ -86,7 +97,8 @@ Register port (``kl_regs``)
 The pins are registered on ``cfg_clk``. Address, direction and write data are held while an access is in progress,
 and a request level crosses to ``clk`` through a two-flop synchronizer. The ``clk`` side performs the access in the
 cycle it sees the request: a write updates ``LOD_BIAS`` or ``BLOCK_BASE``, a read copies the register into a hold
-register, and a write to ``INVALIDATE`` raises ``inv_req`` until the tag stage answers with ``inv_apply``. The
+register, and a write to ``INVALIDATE`` raises ``inv_req`` until its token has reached the tag stage, which answers
+with ``inv_apply``. The
 ``clk`` side then raises an acknowledge level, which crosses back through two flops and loads ``reg_rdata`` and sets
 ``reg_ack``. The ``cfg_clk`` side drops its request as soon as the acknowledge arrives, without waiting for
 ``reg_req`` to fall, and ``reg_ack`` falls once both ``reg_req`` and the returning acknowledge are low.
@@ -95,9 +107,11 @@ A reset of either domain alone needs care, because the other domain keeps its st
 synchronizer of the ``rst_n`` pin, which clears the returning acknowledge synchronizer at once. An access in flight
 when ``rst_n`` falls is therefore acknowledged only after the ``clk`` side has performed it again after the release,
 on the reset values. An access already acknowledged has dropped its request and is never repeated. A ``cfg_rst_n``
-alone drops the request, and the ``clk`` side lowers its acknowledge or abandons a pending invalidation when it sees
-the request go away. That takes a few ``clk`` cycles, well within the minimum length of ``cfg_rst_n``, so the
-handshake is idle when the ``cfg_clk`` side comes out of reset.
+alone drops the request, and the ``clk`` side lowers its acknowledge when it sees the request go away. That takes a
+few ``clk`` cycles, well within the minimum length of ``cfg_rst_n``, so the handshake is idle when the ``cfg_clk``
+side comes out of reset. An invalidation abandoned in this way is still applied, because its token may already be
+in the pipeline, but it is not acknowledged. Its ``inv_req`` stays high until the token arrives, which keeps the
+next access waiting, so a token can never acknowledge a later access.
 
 Pass-through (``kl_node_pipe``)
 -------------------------------
@@ -122,6 +136,7 @@ Verification
 The scripts in ``tests/units`` check each unit on its own. ``fp_units.py`` runs a million operand pairs, random and
 near the special cases, through the multiply and the add and compares them with the reference model.
 ``front_units.py`` runs hits through the hit port, footprint and edge agreement with random gaps, freezes, holds and
-invalidations, and checks every depth, row and agreed edge against the model. ``regs_units.sh`` checks every register
+invalidations, and checks every depth, row and agreed edge against the model, and that each invalidation token
+follows every hit accepted before its request. ``regs_units.sh`` checks every register
 and resets each domain alone, and both together, at random points of an access. ``node_pipe_units.sh`` checks the
 two-cycle latency of the pass-through.

@@ -107,6 +107,7 @@ module kalimba_lod
 
   // Hit port
   logic                  hp_valid;
+  logic                  hp_inv;
   logic [HIT_WIDTH-1:0]  hp_data;
   logic [BIAS_WIDTH-1:0] hp_bias;
   logic [BASE_WIDTH-1:0] hp_base;
@@ -120,7 +121,9 @@ module kalimba_lod
       .hit_data (hit_data),
       .set_bias (set_bias),
       .set_base (set_base),
+      .inv_req  (inv_req),
       .hp_valid (hp_valid),
+      .hp_inv   (hp_inv),
       .hp_data  (hp_data),
       .hp_bias  (hp_bias),
       .hp_base  (hp_base),
@@ -130,6 +133,7 @@ module kalimba_lod
   // Footprint
   logic                     front_hold;
   logic                     fp_valid;
+  logic                     fp_inv;
   logic [DEPTH_WIDTH-1:0]   fp_depth;
   logic [ROW_WIDTH-1:0]     fp_row;
   logic [TAG_WIDTH-1:0]     fp_tag;
@@ -144,11 +148,13 @@ module kalimba_lod
       .freeze         (freeze[0]),
       .front_hold     (front_hold),
       .hp_valid       (hp_valid),
+      .hp_inv         (hp_inv),
       .hp_data        (hp_data),
       .hp_bias        (hp_bias),
       .hp_base        (hp_base),
       .hp_take        (hp_take),
       .fp_valid       (fp_valid),
+      .fp_inv         (fp_inv),
       .fp_depth       (fp_depth),
       .fp_row         (fp_row),
       .fp_tag         (fp_tag),
@@ -160,6 +166,7 @@ module kalimba_lod
 
   // Edge agreement
   logic                   ea_valid;
+  logic                   ea_inv;
   logic [DEPTH_WIDTH-1:0] ea_depth;
   logic [ROW_WIDTH-1:0]   ea_row;
   logic [TAG_WIDTH-1:0]   ea_tag;
@@ -172,8 +179,8 @@ module kalimba_lod
       .rst_n          (rst_sync_n),
       .freeze         (freeze[0]),
       .front_hold     (front_hold),
-      .inv_apply      (inv_apply),
       .fp_valid       (fp_valid),
+      .fp_inv         (fp_inv),
       .fp_depth       (fp_depth),
       .fp_row         (fp_row),
       .fp_tag         (fp_tag),
@@ -182,6 +189,7 @@ module kalimba_lod
       .fp_ahead_subtri(fp_ahead_subtri),
       .fp_ahead_nbr   (fp_ahead_nbr),
       .ea_valid       (ea_valid),
+      .ea_inv         (ea_inv),
       .ea_depth       (ea_depth),
       .ea_row         (ea_row),
       .ea_tag         (ea_tag),
@@ -215,6 +223,7 @@ module kalimba_lod
       .rst_n          (rst_sync_n),
       .freeze         (freeze[1]),
       .ea_valid       (ea_valid),
+      .ea_inv         (ea_inv),
       .ea_depth       (ea_depth),
       .ea_row         (ea_row),
       .ea_tag         (ea_tag),
@@ -222,7 +231,6 @@ module kalimba_lod
       .ea_edges       (ea_edges),
       .ea_base        (ea_base),
       .front_hold     (front_hold),
-      .inv_req        (inv_req),
       .inv_apply      (inv_apply),
       .request_valid  (request_valid),
       .request_addr   (request_addr),

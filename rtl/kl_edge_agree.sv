@@ -4,7 +4,8 @@
 // writes its own depth back, all in one cycle. The table search is done a cycle early, while the hit is in the last
 // footprint stage, and registered as match vectors beside it. The entry that the hit ahead writes at that same edge
 // is matched against the writing hit's index instead, which bypasses the write. Entries are filled in turn, and an
-// index of all ones is never looked up.
+// index of all ones is never looked up. An invalidation token empties the table as it passes, between the hits
+// ahead of it and those behind.
 module kl_edge_agree
   import kl_pkg::*;
 (
@@ -12,8 +13,8 @@ module kl_edge_agree
     input  logic                         rst_n,
     input  logic                         freeze,
     input  logic                         front_hold,
-    input  logic                         inv_apply,
     input  logic                         fp_valid,
+    input  logic                         fp_inv,
     input  logic [DEPTH_WIDTH-1:0]       fp_depth,
     input  logic [ROW_WIDTH-1:0]         fp_row,
     input  logic [TAG_WIDTH-1:0]         fp_tag,
@@ -22,6 +23,7 @@ module kl_edge_agree
     input  logic [INDEX_WIDTH-1:0]       fp_ahead_subtri,
     input  logic [3*INDEX_WIDTH-1:0]     fp_ahead_nbr,
     output logic                         ea_valid,
+    output logic                         ea_inv,
     output logic [DEPTH_WIDTH-1:0]       ea_depth,
     output logic [ROW_WIDTH-1:0]         ea_row,
     output logic [TAG_WIDTH-1:0]         ea_tag,
@@ -67,17 +69,19 @@ module kl_edge_agree
   // Write-back: the matched entry, else the next entry in turn
   logic               found;
   logic               write;
+  logic               clear;
   logic [ENTRIES-1:0] write_select;
 
   assign found = match[0] != '0;
-  assign write = front_run & fp_valid & !inv_apply;
+  assign write = front_run & fp_valid;
+  assign clear = front_run & fp_inv;
   assign write_select = found ? match[0] : next_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
       next_entry <= ENTRIES'(1);
-    end else if (front_run && inv_apply) begin
+    end else if (clear) begin
       entry_valid <= '0;
       next_entry <= ENTRIES'(1);
     end else if (write) begin
@@ -113,7 +117,7 @@ module kl_edge_agree
       searched = query[index] != INDEX_NONE;
       equals_written = query[index] == fp_subtri;
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (inv_apply) begin
+        if (clear) begin
           match_next[index][entry] = 1'b0;
         end else if (write && write_select[entry]) begin
           match_next[index][entry] = searched & equals_written;
@@ -136,8 +140,10 @@ module kl_edge_agree
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ea_valid <= 1'b0;
+      ea_inv <= 1'b0;
     end else if (front_run) begin
       ea_valid <= fp_valid;
+      ea_inv <= fp_inv;
     end
   end
 

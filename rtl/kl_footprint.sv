@@ -3,7 +3,8 @@
 // We compute the cone width at the hit as spread times distance plus width at the origin, a two-stage multiply
 // followed by a two-stage add. Beside them the scaled edge lengths, the depth for each possible natural depth after
 // bias and clamp, and the matching row are prepared, so the last stage only compares the width with six scaled
-// edge lengths and selects. All stages advance together while the front end runs.
+// edge lengths and selects. All stages advance together while the front end runs. An invalidation token from the
+// hit port travels down the stages as a flag in place of a hit.
 module kl_footprint
   import kl_pkg::*;
 (
@@ -12,11 +13,16 @@ module kl_footprint
     input  logic                         freeze,
     input  logic                         front_hold,
     input  logic                         hp_valid,
+    input  logic                         hp_inv,
+    // The barycentric u is carried but never used
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [HIT_WIDTH-1:0]         hp_data,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [BIAS_WIDTH-1:0]        hp_bias,
     input  logic [BASE_WIDTH-1:0]        hp_base,
     output logic                         hp_take,
     output logic                         fp_valid,
+    output logic                         fp_inv,
     output logic [DEPTH_WIDTH-1:0]       fp_depth,
     output logic [ROW_WIDTH-1:0]         fp_row,
     output logic [TAG_WIDTH-1:0]         fp_tag,
@@ -79,6 +85,10 @@ module kl_footprint
   logic                     valid_3;
   logic                     valid_4;
   logic                     valid_5;
+  logic                     inv_2;
+  logic                     inv_3;
+  logic                     inv_4;
+  logic                     inv_5;
   logic [FP_WIDTH-1:0]      edge_length_2;
   logic [FP_WIDTH-1:0]      edge_length_3;
   logic [FP_WIDTH-1:0]      edge_length_4;
@@ -112,12 +122,22 @@ module kl_footprint
       valid_4 <= 1'b0;
       valid_5 <= 1'b0;
       fp_valid <= 1'b0;
+      inv_2 <= 1'b0;
+      inv_3 <= 1'b0;
+      inv_4 <= 1'b0;
+      inv_5 <= 1'b0;
+      fp_inv <= 1'b0;
     end else if (front_run) begin
-      valid_2 <= hp_valid;
+      valid_2 <= hp_valid & !hp_inv;
       valid_3 <= valid_2;
       valid_4 <= valid_3;
       valid_5 <= valid_4;
       fp_valid <= valid_5;
+      inv_2 <= hp_valid & hp_inv;
+      inv_3 <= inv_2;
+      inv_4 <= inv_3;
+      inv_5 <= inv_4;
+      fp_inv <= inv_5;
     end
   end
 

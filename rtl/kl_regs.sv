@@ -157,19 +157,27 @@ module kl_regs
     end
   end
 
-  // Handshake; an invalidation abandoned by a cfg_clk reset is dropped without an acknowledge
+  // Handshake. An invalidation stays pending until its token has reached the tag stage, even when a cfg_clk reset
+  // abandons the access, so no later access starts while a token is in flight. An abandoned one is not acknowledged.
+  logic inv_kept;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inv_req <= 1'b0;
+      inv_kept <= 1'b0;
       ack_level <= 1'b0;
     end else if (perform) begin
       inv_req <= invalidate;
+      inv_kept <= 1'b1;
       ack_level <= !invalidate;
-    end else if (inv_req && inv_apply) begin
-      inv_req <= 1'b0;
-      ack_level <= 1'b1;
-    end else if (inv_req && !request_synced) begin
-      inv_req <= 1'b0;
+    end else if (inv_req) begin
+      if (!request_synced) begin
+        inv_kept <= 1'b0;
+      end
+      if (inv_apply) begin
+        inv_req <= 1'b0;
+        ack_level <= inv_kept & request_synced;
+      end
     end else if (ack_level && !request_synced) begin
       ack_level <= 1'b0;
     end

@@ -2,10 +2,10 @@
 //
 // Each cycle the hit from edge agreement is compared with all 32 tags. A hit on a valid slot goes on to the read
 // path, a hit on a filling slot waits in the miss queue, and a miss takes a victim slot, waits in the miss queue
-// and sends one L1 request. Every hit locks its slot until its bank read is issued. The victim is the least
-// recently used slot that is neither filling nor locked, from a recency matrix. front_hold is registered and is raised whenever the next hit might find
-// no room (fewer than two free slots, miss queue or request queue near full, a replay or a write bubble due), so
-// a hit in this stage is never lost.
+// and sends one L1 request. Every hit locks its slot until its bank read is issued, and the victim is the least
+// recently used slot that is neither filling nor locked. front_hold is registered and is raised whenever the next
+// hit might find no room, so a hit in this stage is never lost. An invalidation token arriving in place of a hit
+// empties the tags and is reported to the register port.
 module kl_tags
   import kl_pkg::*;
 #(
@@ -18,6 +18,7 @@ module kl_tags
 
     // Stage 7
     input  logic                   ea_valid,
+    input  logic                   ea_inv,
     input  logic [DEPTH_WIDTH-1:0] ea_depth,
     input  logic [ROW_WIDTH-1:0]   ea_row,
     input  logic [TAG_WIDTH-1:0]   ea_tag,
@@ -26,8 +27,7 @@ module kl_tags
     input  logic [BASE_WIDTH-1:0]  ea_base,
     output logic                   front_hold,
 
-    // Invalidation
-    input  logic                   inv_req,
+    // Invalidation applied
     output logic                   inv_apply,
 
     // L1 request
@@ -127,7 +127,7 @@ module kl_tags
   assign ea_key = {ea_subtri, ea_depth, ea_edges};
   assign run = !freeze && !front_hold;
   assign consume = ea_valid && run;
-  assign inv_apply = inv_req && run;
+  assign inv_apply = ea_inv && run;
 
   // Tags do not hold the block base, so a hit that brings a new base first empties the cache, as an invalidation
   assign base_changed = ea_base != last_base;

@@ -84,6 +84,9 @@ struct Hit {
   uint32_t base;
   uint64_t consumed = 0;
   int min_generation = 0;
+  // An invalidation token in place of a hit, and the content generation that it starts
+  bool inv = false;
+  int inv_generation = 0;
 };
 
 struct Request {
@@ -331,7 +334,6 @@ void drive(const Phase& p) {
   }
 
   top->isect_ready = chance(p.isect_ready);
-  top->inv_req = inv_pending;
 }
 
 void after_edge(const Phase& p, bool l1_req_fire, bool l1_rsp_fire, bool dec_fire, bool stg_rd_fire, bool stg_rsp_fire,
@@ -437,16 +439,13 @@ void after_edge(const Phase& p, bool l1_req_fire, bool l1_rsp_fire, bool dec_fir
     }
   }
   if (isect_fire) check_beat();
-  if (inv_fire) {
-    inv_pending = false;
-    applied_generation = generation;
-  }
 }
 
 void step(const Phase& p, bool& ea_valid, Hit& ea_hit, bool feed) {
   drive(p);
-  top->ea_valid = ea_valid;
-  if (ea_valid) {
+  top->ea_valid = ea_valid && !ea_hit.inv;
+  top->ea_inv = ea_valid && ea_hit.inv;
+  if (ea_valid && !ea_hit.inv) {
     top->ea_depth = ea_hit.depth;
     top->ea_row = ea_hit.row;
     top->ea_tag = ea_hit.tag;
@@ -480,8 +479,9 @@ void step(const Phase& p, bool& ea_valid, Hit& ea_hit, bool feed) {
     note_error();
   }
   bool inv_fire = top->inv_apply;
-  if (inv_fire && !front_run) {
-    printf("ERROR cycle %llu: inv_apply without front_run\n", (unsigned long long)cycle);
+  if (inv_fire != (front_run && ea_valid && ea_hit.inv)) {
+    printf("ERROR cycle %llu: inv_apply %d, token %s\n", (unsigned long long)cycle, inv_fire ? 1 : 0,
+           ea_valid && ea_hit.inv ? (front_run ? "leaving the tag stage" : "held") : "absent");
     errors++;
     note_error();
   }
@@ -515,7 +515,10 @@ void step(const Phase& p, bool& ea_valid, Hit& ea_hit, bool feed) {
              dec_slot, dec_depth, dec_edges, req_id, req_addr);
 
   if (front_run) {
-    if (ea_valid) {
+    if (ea_valid && ea_hit.inv) {
+      inv_pending = false;
+      applied_generation = ea_hit.inv_generation;
+    } else if (ea_valid) {
       ea_hit.consumed = cycle;
       ea_hit.min_generation = min_generation;
       outstanding[ea_hit.tag] = ea_hit;
@@ -539,7 +542,7 @@ void reset() {
   top->l1_rsp_valid = 0;
   top->cw_valid = 0;
   top->stg_rd_valid = 0;
-  top->inv_req = 0;
+  top->ea_inv = 0;
   for (int i = 0; i < 16; i++) {
     top->clk = 0;
     top->eval();
@@ -582,6 +585,10 @@ bool run_phase(const Phase& p, bool& ea_valid, Hit& ea_hit) {
         if (chance(p.invalidate) && !inv_pending) {
           inv_pending = true;
           generation++;
+          Hit token;
+          token.inv = true;
+          token.inv_generation = generation;
+          pending_hits.push_back(token);
         }
         pending_hits.push_back(make_hit(p));
         generated++;
@@ -625,7 +632,7 @@ int main(int argc, char** argv) {
   top = new Vtb_control;
   top->clk = 0;
   top->ea_valid = 0;
-  top->inv_req = 0;
+  top->ea_inv = 0;
   top->isect_ready = 0;
   top->l1_req_ready = 0;
   top->l1_rsp_valid = 0;

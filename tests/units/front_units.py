@@ -105,6 +105,11 @@ def main():
         for line in handle:
             words = line.split()
             if words[0] == "C":
+                lower, upper = int(words[1]), int(words[2])
+                if not lower <= position <= upper:
+                    if failures < 10:
+                        print(f"invalidation after {position} hits, expected after {lower} to {upper}")
+                    failures += 1
                 table.clear()
                 clears += 1
                 continue

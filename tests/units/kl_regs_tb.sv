@@ -46,14 +46,23 @@ module kl_regs_tb
       .inv_apply(inv_apply)
   );
 
-  // Control path stand-in: applies a pending invalidation after a random wait
+  // Control path stand-in: applies a pending invalidation after a random wait, sometimes a long one (a token held
+  // by a freeze) that outlasts a cfg_rst_n
   int applied = 0;
+  int inv_wait = -1;
 
   always @(posedge clk) begin
     inv_apply <= 1'b0;
-    if (rst_n && inv_req && !inv_apply && $urandom_range(7) == 0) begin
+    if (!rst_n || !inv_req || inv_apply) begin
+      inv_wait <= -1;
+    end else if (inv_wait < 0) begin
+      inv_wait <= $urandom_range(3) == 0 ? 100 + $urandom_range(300) : $urandom_range(15);
+    end else if (inv_wait == 0) begin
       inv_apply <= 1'b1;
       applied <= applied + 1;
+      inv_wait <= -1;
+    end else begin
+      inv_wait <= inv_wait - 1;
     end
   end
 
@@ -206,6 +215,9 @@ module kl_regs_tb
           cfg_rst_pin_n = 1'b1;
         end
       join
+      // The first access after the reset may meet an abandoned invalidation that is still pending
+      access(1'b0, REG_ID, 32'd0);
+      check("ID after cfg_rst_n", read_data, 32'h4B4C_0010);
       access(1'b0, REG_BLOCK_BASE, 32'd0);
       if (address == REG_BLOCK_BASE && read_data != base_model && read_data != value) begin
         $display("ERROR: base after cfg_rst_n %h, neither %h nor %h", read_data, base_model, value);
