@@ -19,7 +19,9 @@ module kl_reset_sync (
     end
   end
 
-  // Tester controls reset directly in scan test
-  assign rst_out_n = test_mode ? rst_in_n : synced;
+  // Tester controls reset directly in scan test.
+  // Written as an OR rather than a mux: synced is already low whenever rst_in_n is, and with test_mode at 0
+  // the AND is constant, so timing sees no path from the raw pin to the registers that the reset clears.
+  assign rst_out_n = synced | (test_mode & rst_in_n);
 
 endmodule
