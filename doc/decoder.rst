@@ -117,25 +117,25 @@ the context waits for a pre-decoder thread.
 
 The pre-decoder has eight vertex units (ten above 17 lanes) and two threads that take turns, one cycle each. A step
 gathers the parents, residuals and level settings of its vertices in one cycle, and forms the residual terms and
-adds in the next, so the thread's next step sees the results. The steps are fixed: the vertices of levels 1 to 3 and the extra level-4 vertices, in order, eight
-a step, with a new step wherever a vertex needs a result of the current one. At 16 lanes that is 7 steps of
-3, 8, 8, 8, 8, 8 and 3 vertices, 14 cycles per lattice and thread. A finished context offers its values, residuals
-and level settings, oldest first, to a free lane context.
+adds in the next, so the thread's next step sees the results. The steps are fixed: the vertices of levels 1 to 3 and
+the extra level-4 vertices, in order, eight a step, with a new step wherever a vertex needs a result of the current
+one. At 16 lanes that is 7 steps of 3, 8, 8, 8, 8, 8 and 3 vertices, 14 cycles per lattice and thread. A finished
+context offers its values, residuals and level settings, oldest first, to a free lane context.
 
 Lane contexts and the scheduler
 -------------------------------
 
-A lane context loads the lattice in one cycle and asks for line 1 of its block (the level-4 residuals from 93 on
-and the level-5 residuals), unless the depth is below 4. Each buffer entry has a single writer, either the transfer
+A lane context loads the lattice in one cycle and asks for line 1 of its block (the level-4 residuals from 93 on and
+the level-5 residuals), unless the depth is below 4. Each buffer entry has a single writer, either the transfer
 (levels 0 to 3 and the extra level-4 values) or one slot of one chunk, so the buffer has no write multiplexers. At
-load the context also works out the six residual terms ``((r + bias) << shift)`` modulo 2^11 for r = 0 to 3 of level 4 and
-r = 0 to 1 of level 5, and for each edge whether it drops the residual at level 4 and at level 5.
+load the context also works out the six residual terms ``((r + bias) << shift)`` modulo 2^11 for r = 0 to 3 of level
+4 and r = 0 to 1 of level 5, and for each edge whether it drops the residual at level 4 and at level 5.
 
-A chunk is ready when every chunk it depends on has written its results, when line 1 is in if it reads
-residuals from there, and for the last chunk, when the tail store holds no earlier tail. At 16 lanes only chunk 0 runs without line 1, and line 1 normally arrives before chunk 0's
-results do. Of the two lane contexts, the scheduler
-takes a ready chunk that holds level-4 vertices first, and otherwise the older context. It decides from the state
-the contexts will have after the current cycle and registers its choice, so the gather's selects come from flops.
+A chunk is ready when every chunk it depends on has written its results, when line 1 is in if it reads residuals
+from there, and for the last chunk, when the tail store holds no earlier tail. At 16 lanes only chunk 0 runs without
+line 1, and line 1 normally arrives before chunk 0's results do. Of the two lane contexts, the scheduler takes a
+ready chunk that holds level-4 vertices first, and otherwise the older context. It decides from the state the
+contexts will have after the current cycle and registers its choice, so the gather's selects come from flops.
 
 .. list-table:: Chunk pipeline
    :header-rows: 1
@@ -256,11 +256,11 @@ Ports
      - out, in
      - cache write port, one transfer of up to eight words a cycle
 
-The freeze bits and the core's stall (a chunk meeting a full skid, or reset) act as load enables on every decoder register, so
-synthesis turns them into clock gates. Freeze goes nowhere else except the cache port's queue, so it stays off the
-decoder's logic paths. The units on the other side of the start, staging and cache handshakes drop their valid and
-ready while frozen, so only the stall gates the decoder's side. Reset stalls the core, so no port takes a transfer
-while the decoder is in reset.
+The freeze bits and the core's stall (a chunk meeting a full skid, or reset) act as load enables on every decoder
+register, so synthesis turns them into clock gates. Freeze goes nowhere else except the cache port's queue, so it
+stays off the decoder's logic paths. The units on the other side of the start, staging and cache handshakes drop
+their valid and ready while frozen, so only the stall gates the decoder's side. Reset stalls the core, so no port
+takes a transfer while the decoder is in reset.
 
 Cycle model
 -----------

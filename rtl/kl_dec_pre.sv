@@ -1,7 +1,8 @@
 // Pre-decode contexts, the pre-decoder and the staging read port.
 // A started lattice takes a free context, which reads line 0 of its block from staging and then waits for one of
-// the pre-decoder's two threads. Line 1 is read later by the lane context that takes the lattice. The threads run on alternate cycles, so each step sees the results of the
-// thread's previous step. A step gathers parents for the eight vertex units in one cycle and adds in the next.
+// the pre-decoder's two threads. Line 1 is read later by the lane context that takes the lattice. The threads run
+// on alternate cycles, so each step sees the results of the thread's previous step. A step gathers parents for the
+// vertex units in one cycle and adds in the next.
 // A finished context offers its level-0 to level-3 values, residuals and level settings to the lane contexts.
 module kl_dec_pre
   import kl_pkg::*;

@@ -146,7 +146,7 @@ module kl_decoder
   logic [65:0]                         terms [2];
   logic [2:0]                          drop4 [2];
   logic [2:0]                          drop5 [2];
-  logic [CHUNK_SLOTS*VALUE_BITS-1:0]         result;
+  logic [CHUNK_SLOTS*VALUE_BITS-1:0]   result;
   logic                                result_valid;
   logic                                result_context;
   logic [CHUNK_WIDTH-1:0]              result_chunk;
@@ -303,7 +303,7 @@ module kl_decoder
   logic [CHUNK_SLOTS*VALUE_BITS-1:0] lane_parent0;
   logic [CHUNK_SLOTS*VALUE_BITS-1:0] lane_parent1;
   logic [CHUNK_SLOTS*3-1:0]          lane_code;
-  logic [65:0]                 lane_terms;
+  logic [65:0]                       lane_terms;
 
   kl_dec_gather #(
       .LANES(LANES),
