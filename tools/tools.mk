@@ -1,0 +1,39 @@
+# Command lines of the four tools and the flow variables that name them
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+
+# Place and route runs the flow scripts in laypnr, which takes OpenROAD's commands
+export OPENROAD_EXE := $(shell command -v $(LAYPNR))
+export PNR_TOOL := laypnr
+
+# laypnr's own steps in the flow: timing aimed at sign-off's reading, and repair after detailed routing
+export PNR_AIM := 1
+export POST_DETAIL_ROUTE_TCL := $(abspath tools/route_repair.tcl)
+
+# Synthesis: script, netlist, reports, stages and hints for equivalence
+SYNTH_CMD = $(GATESYN) tools/synth.tcl
+SYNTH_VERSION_CMD = $(GATESYN) --version
+
+# Equivalence of the last netlist against the RTL, in a real folder (eqcheck refuses a path through a link)
+# $(1) work folder, $(2) netlist, $(3) synthesis folder with its stages
+EQCHECK_LIB_FILES = $(foreach vt,L R SL,$(foreach kind,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+	OA_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz,\
+	$(ASAP7_LIB)/asap7sc7p5t_$(kind)))
+EQCHECK_COMMA := ,
+EQCHECK_LIBS = $(subst ' ','$(EQCHECK_COMMA) ',$(patsubst %,'%',$(strip $(EQCHECK_LIB_FILES) \
+	$(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeram_256x64.lib)))
+define EQCHECK_RUN
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(GATESYN) ref --top kalimba_lod -G LANES=$(LANES) --remove-port scan_out \
+	  $(patsubst %,--lib %,$(EQCHECK_LIB_FILES) $(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeram_256x64.lib) \
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1
+	python3 scripts/netlist_for_equivalence.py $(2) $(1)/in/net.v
+	cp -r $(3)/hints $(1)/in/hints
+	sed -e "s|@LIBS@|$(EQCHECK_LIBS)|" tools/eqcheck.yaml > $(1)/job.yaml
+	cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -4 eqcheck.log; exit $$status
+endef
+
+TOOL_VERSIONS_CMD = $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version; $(POPPY) --version
