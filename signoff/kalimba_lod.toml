@@ -3,9 +3,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/syn/kalimba_lod.v"
-def = "build/final/kalimba_lod.def"
-gds = "build/final/kalimba_lod.gds"
+synth = "build/kalimba_lod/synth/kalimba_lod.v"
+def = "build/kalimba_lod/final.def"
+gds = "build/kalimba_lod/orfs/results/asap7/kalimba_lod/base/6_final.gds"
 
 [[mode]]
 name = "func"

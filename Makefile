@@ -1,0 +1,185 @@
+# Kalimba-LOD: synthesis, layout, hand-off views and checks
+#
+# Each stage keeps a hash of its inputs' content in build/kalimba_lod/stamps and runs again only when that
+# hash changes. Every stage saves its database, so a run starts again at the first stage whose inputs moved.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+LANES ?= 16
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build/kalimba_lod
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FLOORPLAN_ARGS ?=
+
+include tools/tools.mk
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB := $(PLATFORM_DIR)/lib/NLDM
+export PLATFORM_DIR
+
+SYNTH_DIR := $(BUILD)/synth
+STAMPS := $(BUILD)/stamps
+ORFS_WORK := $(abspath $(BUILD)/orfs)
+RESULTS := $(ORFS_WORK)/results/asap7/kalimba_lod/base
+LOGS := $(ORFS_WORK)/logs/asap7/kalimba_lod/base
+REPORTS := $(ORFS_WORK)/reports/asap7/kalimba_lod/base
+HANDOFF := $(BUILD)/views
+FLOORPLAN_MK := $(abspath $(BUILD)/floorplan.mk)
+FLOORPLAN_TCL_DATA := $(abspath $(BUILD)/floorplan_geometry.tcl)
+FUNC_SDC := constraints/kalimba_lod.func.sdc
+
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME) \
+	FLOORPLAN_MK=$(FLOORPLAN_MK) FLOORPLAN_TCL_DATA=$(FLOORPLAN_TCL_DATA) NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+STAMP = python3 scripts/stamp.py
+
+# Figures of a saved stage into $(BUILD)/reports/STAGE.txt, with its worst paths beside it
+define STAGE_REPORT
+	mkdir -p $(abspath $(BUILD)/reports)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report.tcl) RUN_LOG_NAME_STEM=report_$(1) KL_STAGE=$(1) \
+	  KL_REPORT=$(abspath $(BUILD)/reports/$(1).txt) > $(BUILD)/reports/$(1).log 2>&1
+	cat $(BUILD)/reports/$(1).txt
+endef
+
+# DEF of a saved stage, for the checks and pictures
+define STAGE_DEF
+	KL_ODB=$(RESULTS)/$(1).odb KL_DEF=$(2) $(OPENROAD_EXE) -exit -no_init flow/write_def.tcl > $(2).log 2>&1
+endef
+
+.PHONY: all synth floorplan place cts route final eco gds picture views equivalence check-floorplan signoff \
+	signoff-early clean FORCE
+all: final
+
+FORCE:
+
+# Input hashes, each stage's on top of the one before
+$(STAMPS)/synth: FORCE
+	@$(STAMP) $@ $(RTL_FILES) tools/synth.tcl constraints LANES=$(LANES)
+
+$(STAMPS)/floorplan: $(STAMPS)/synth FORCE
+	@$(STAMP) $@ $(STAMPS)/synth LAYOUT_TOOL=$(OPENROAD_EXE) PNR_AIM=$(PNR_AIM) scripts/floorplan.py flow/config.mk flow/setrc.tcl flow/floorplan.tcl \
+	  flow/scan_swap.tcl flow/macro_place.tcl flow/pins.tcl flow/pdn.tcl FLOORPLAN_ARGS=$(FLOORPLAN_ARGS)
+
+$(STAMPS)/place: $(STAMPS)/floorplan FORCE
+	@$(STAMP) $@ $(STAMPS)/floorplan flow/scan_stitch.tcl
+
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	@$(STAMP) $@ $(STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl
+
+$(STAMPS)/route: $(STAMPS)/cts FORCE
+	@$(STAMP) $@ $(STAMPS)/cts flow/route_layers.tcl tools/route_repair.tcl
+
+$(STAMPS)/final: $(STAMPS)/route FORCE
+	@$(STAMP) $@ $(STAMPS)/route flow/final_pre.tcl
+
+# Synthesis
+synth: $(SYNTH_DIR)/kalimba_lod.v
+$(SYNTH_DIR)/kalimba_lod.v: $(STAMPS)/synth
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD) $(SYNTH_DIR) $(NUM_CORES) $(LANES) $(FUNC_SDC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
+
+# Floorplan: outline, scan flops, SRAM rows, taps and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan | $(SYNTH_DIR)/kalimba_lod.v
+	mkdir -p $(RESULTS)
+	python3 scripts/floorplan.py --netlist $(SYNTH_DIR)/kalimba_lod.v --lef $(LEFS) $(FLOORPLAN_ARGS) \
+	  --make $(FLOORPLAN_MK) --tcl $(FLOORPLAN_TCL_DATA) --json $(BUILD)/floorplan.json
+	cp $(SYNTH_DIR)/kalimba_lod.v $(RESULTS)/1_2_yosys.v
+	echo "source $(abspath $(FUNC_SDC))" > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	$(call STAGE_DEF,2_floorplan,$(BUILD)/floorplan.def)
+
+# Placement, with scan chains stitched after the first global placement
+place: $(RESULTS)/3_place.odb
+$(RESULTS)/3_place.odb: $(STAMPS)/place | $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+	$(call STAGE_DEF,3_place,$(BUILD)/placed.def)
+	$(call STAGE_REPORT,3_place)
+
+# Clock tree
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts | $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+	$(call STAGE_REPORT,4_cts)
+
+# Global and detailed routing
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/route | $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+	$(call STAGE_REPORT,5_route)
+
+# Fill, final report, netlist and DEF
+final: $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.odb: $(STAMPS)/final | $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+	$(call STAGE_REPORT,6_final)
+
+# ECO round on the final database, with the edits of ECO_EDITS if given
+ECO_EDITS ?=
+$(STAMPS)/eco: $(STAMPS)/final FORCE
+	@$(STAMP) $@ $(STAMPS)/final flow/eco.tcl $(ECO_EDITS) ECO_EDITS=$(ECO_EDITS)
+
+eco: $(RESULTS)/7_eco.odb
+$(RESULTS)/7_eco.odb: $(STAMPS)/eco | $(RESULTS)/6_final.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
+	  KL_ECO_EDITS=$(if $(ECO_EDITS),$(abspath $(ECO_EDITS))) > $(BUILD)/eco.log 2>&1
+
+gds: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+# Pictures of the floorplan and of the final layout
+picture: $(BUILD)/floorplan.png $(BUILD)/final.png
+$(BUILD)/floorplan.png: $(RESULTS)/2_floorplan.odb
+	KL_DEF=$(BUILD)/floorplan.def KL_PNG=$(abspath $@) KL_RESOLUTION=0.25 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $@.log 2>&1
+$(BUILD)/final.png: $(RESULTS)/6_final.odb
+	$(call STAGE_DEF,6_final,$(BUILD)/final.def)
+	awk '/^SPECIALNETS/{skip=1} !skip{print} /^END SPECIALNETS/{skip=0}' $(BUILD)/final.def > $(BUILD)/final_signals.def
+	KL_DEF=$(BUILD)/final_signals.def KL_PNG=$(abspath $@) KL_RESOLUTION=0.4 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $@.log 2>&1
+
+# Hand-off views: LEF, Liberty at each corner, netlist, SPEF and SDC, one session a corner
+views: $(HANDOFF)/kalimba_lod.lef
+$(HANDOFF)/kalimba_lod.lef: $(RESULTS)/6_final.odb
+	mkdir -p $(HANDOFF)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_slow KL_CORNER=slow \
+	  KL_VIEWS=$(abspath $(HANDOFF)) KL_LIB_FILES='$$(SLOW_LIB_FILES)' > $(HANDOFF)/slow.log 2>&1
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_typical KL_CORNER=typical \
+	  KL_VIEWS=$(abspath $(HANDOFF)) KL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' > $(HANDOFF)/typical.log 2>&1
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_fast KL_CORNER=fast \
+	  KL_VIEWS=$(abspath $(HANDOFF)) KL_LIB_FILES='$$(FAST_LIB_FILES)' > $(HANDOFF)/fast.log 2>&1
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/kalimba_lod.gds 2>/dev/null || $(MAKE) gds && cp $(RESULTS)/6_final.gds $(HANDOFF)/kalimba_lod.gds
+	ls -l $(HANDOFF)
+
+# Equivalence of the final netlist with the RTL
+equivalence: $(RESULTS)/6_final.odb
+	$(call EQCHECK_RUN,$(realpath $(BUILD))/equivalence,$(RESULTS)/6_final.v,$(SYNTH_DIR))
+
+# Checks on the layout
+check-floorplan: $(RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --lef $(LEFS) --config flow/config.mk \
+	  --geometry $(BUILD)/floorplan.json $(if $(wildcard $(BUILD)/final.def),--routed $(BUILD)/final.def)
+
+# Constraints and taps of the placed design, ahead of routing
+signoff-early: $(RESULTS)/3_place.odb
+	signoff run signoff/kalimba_lod.toml --early $(BUILD)/placed.def
+
+# Whole sign-off on the final layout
+signoff: gds views check-floorplan equivalence
+	signoff run signoff/kalimba_lod.toml
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,68 @@
+# SRAM clock pins onto the register tree, then timing repair against the built tree
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Leaf buffers of each clock: buffers of the tree that clock registers, by the root net they come from
+proc tree_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [$net getName]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} continue
+    set clocks_registers 0
+    foreach iterm [$out getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            set clocks_registers 1
+            break
+        }
+    }
+    if {!$clocks_registers} continue
+    lassign [$inst getLocation] x y
+    lappend leaves [list [tree_root $out] $out $x $y]
+}
+
+foreach entry $::sram_clock_pins {
+    lassign $entry name root
+    set pin [[$block findInst $name] findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set best {}
+    set best_distance 1e18
+    foreach leaf $leaves {
+        lassign $leaf leaf_root net leaf_x leaf_y
+        if {$leaf_root ne $root} continue
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "clock tree: no leaf of $root for $name"
+    }
+    $pin connect $best
+    puts [format "clock tree: %s on %s, %.1f um away" $name [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Port budgets count from the built tree's mean arrival
+set ::clock_tree_built 1
+source $::env(KL_SDC_FILE)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
