@@ -15,6 +15,7 @@ RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('des
 FLOORPLAN_ARGS ?=
 
 include tools/tools.mk
+include model/murphi/model.mk
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB := $(PLATFORM_DIR)/lib/NLDM
@@ -58,7 +59,7 @@ define STAGE_DEF
 endef
 
 .PHONY: all synth floorplan place cts route final eco gds picture views equivalence check-floorplan signoff \
-	signoff-early clean FORCE
+	signoff-early bench function gate-place gate-route ci clean FORCE
 all: final
 
 FORCE:
@@ -175,7 +176,34 @@ check-floorplan: $(RESULTS)/3_place.odb
 
 # Constraints and taps of the placed design, ahead of routing
 signoff-early: $(RESULTS)/3_place.odb
-	signoff run signoff/kalimba_lod.toml --early $(BUILD)/placed.def
+	signoff run signoff/kalimba_lod.toml --early $(BUILD)/placed.def --out build/signoff-early
+
+# Testbench runs in the simulator, and the sign-off's function checks with their own output folder
+bench:
+	tb/run_bench.sh
+
+function:
+	signoff run signoff/kalimba_lod.toml --only $(FUNCTION_CHECKS) --out build/ci/function
+
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+# CI gates of the placed and the routed design, less what signoff/pending lists
+gate-place: $(RESULTS)/3_place.odb
+	python3 scripts/check_stage.py --report $(BUILD)/reports/3_place.txt --log $(BUILD)/reports/3_place.log
+
+gate-route: $(RESULTS)/5_route.odb
+	python3 scripts/check_stage.py --report $(BUILD)/reports/5_route.txt --log $(BUILD)/reports/5_route.log \
+	  --route-log $(LOGS)/5_2_route.log
+
+# Continuous integration: function checks, the flow through detailed routing with its gates, the early
+# sign-off of the placed design, equivalence of the last netlist, and the floorplan and scan check
+ci:
+	$(MAKE) function
+	$(MAKE) final
+	$(MAKE) gate-route
+	signoff run signoff/kalimba_lod.toml --early $(BUILD)/placed.def --out build/ci/early
+	$(MAKE) equivalence
+	$(MAKE) check-floorplan
 
 # Whole sign-off on the final layout
 signoff: gds views check-floorplan equivalence

@@ -5,6 +5,15 @@
 
 set ::sram_clock_pins {}
 set block [ord::get_db_block]
+
+# The register regions only steer placement. Tree and repair buffers would join their groups and be legalized
+# outside them, so the regions are taken off before the tree is built.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]

@@ -9,8 +9,9 @@ proc keep_registers_in {name patterns box} {
     set members {}
     foreach inst [$block getInsts] {
         if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+        set plain [string map {\\ {}} [$inst getName]]
         foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
+            if {[string match $pattern $plain]} {
                 lappend members $inst
                 break
             }
@@ -34,6 +35,11 @@ lassign $::floorplan(core) core_x0 core_y0 core_x1 core_y1
 set east_edge [expr {$core_x1 - $::floorplan(east_column)}]
 set south_top [expr {$::floorplan(cache_y) - 2.0}]
 set quarter [expr {($core_x1 - $core_x0) / 4.0}]
+
+# Tags and miss queue in the west column above the front end, next to edge agreement and under the L1 pins
+set west_edge [expr {$core_x0 + $::floorplan(west_column)}]
+set tags_bottom [expr {$::floorplan(cache_y) + 0.5 * ($::floorplan(staging_y) - $::floorplan(cache_y))}]
+keep_registers_in tags {u_tags.*} [list $core_x0 $tags_bottom $west_edge $core_y1]
 
 # Output register, skid and freeze copies in the east column, where isect_ready enters
 keep_registers_in packer_output {u_packer.output_beat* u_packer.skid_* u_packer.g_freeze* u_packer.isect_valid*} \

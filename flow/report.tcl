@@ -70,6 +70,66 @@ foreach inst [$block getInsts] {
     }
 }
 puts $out [format "utilization_pct %.1f" [expr {100.0 * ($area + $macro_area) / $core_area}]]
+
+# Endpoints without a constraint and registers without a clock
+with_output_to_variable unconstrained { check_setup -unconstrained_endpoints -no_clock }
+set count 0
+foreach {all number} [regexp -all -inline {There (?:are|is) (\d+) } $unconstrained] {
+    incr count $number
+}
+puts $out "unconstrained_endpoints $count"
+
+# Supply pins left open
+set open_supply 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supply
+        }
+    }
+}
+puts $out "open_supply_pins $open_supply"
+
+# Macros outside the core or on top of each other
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set illegal 0
+foreach macro $macros {
+    set box [$macro getBBox]
+    if {![$macro isPlaced] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        incr illegal
+        continue
+    }
+    foreach other $macros {
+        if {$other eq $macro} continue
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+            [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            incr illegal
+            break
+        }
+    }
+}
+puts $out "macros [llength $macros]"
+puts $out "illegal_macros $illegal"
+
+# Signal nets with two or more pins and no wire, once the design is routed
+if {$routed} {
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            incr unrouted
+        }
+    }
+    puts $out "unrouted_nets $unrouted"
+}
 close $out
 
 # Worst paths, for triage
