@@ -1,0 +1,9 @@
+# Simulator command lines of the project's own checks, included after tools.mk
+# Each check writes its argument file (sources and plusargs) and puts its path in place of {files}.
+
+# Netlists run from an unknown state on the kit's cell models, with their timing blocks off
+SCAN_SHIFT_SIM = $(POPPY) sim -nospecify --top scan_shift_tb -f {files}
+RESET_X_NETLIST_SIM = $(POPPY) sim -nospecify --top reset_x_tb -f {files}
+
+# The RTL runs in four states too
+RESET_X_RTL_SIM = $(POPPY) sim --top reset_x_tb -f {files}
