@@ -15,6 +15,7 @@ RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('des
 FLOORPLAN_ARGS ?=
 
 include tools/tools.mk
+include tools/checks.mk
 include model/murphi/model.mk
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -31,6 +32,7 @@ HANDOFF := $(BUILD)/views
 FLOORPLAN_MK := $(abspath $(BUILD)/floorplan.mk)
 FLOORPLAN_TCL_DATA := $(abspath $(BUILD)/floorplan_geometry.tcl)
 FUNC_SDC := constraints/kalimba_lod.func.sdc
+LAYOUT_SDC := constraints/kalimba_lod.layout.sdc
 
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
@@ -98,7 +100,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan | $(SYNTH_DIR)/kalimba_lod.v
 	python3 scripts/floorplan.py --netlist $(SYNTH_DIR)/kalimba_lod.v --lef $(LEFS) $(FLOORPLAN_ARGS) \
 	  --make $(FLOORPLAN_MK) --tcl $(FLOORPLAN_TCL_DATA) --json $(BUILD)/floorplan.json
 	cp $(SYNTH_DIR)/kalimba_lod.v $(RESULTS)/1_2_yosys.v
-	echo "source $(abspath $(FUNC_SDC))" > $(RESULTS)/1_2_yosys.sdc
+	echo "source $(abspath $(LAYOUT_SDC))" > $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	$(call STAGE_DEF,2_floorplan,$(BUILD)/floorplan.def)
 
@@ -205,9 +207,53 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) check-floorplan
 
-# Whole sign-off on the final layout
-signoff: gds views check-floorplan equivalence
-	signoff run signoff/kalimba_lod.toml
+# Project checks on the final layout: scan shift, control outputs after reset, SLVT share, clock trees
+CHECKS := $(BUILD)/checks
+CHECK_NETLIST ?= $(RESULTS)/6_final.v
+CHECK_DEF ?= $(BUILD)/final.def
+CHECK_SPEF_slow ?= $(RESULTS)/6_final.spef
+CHECK_SPEF_fast ?= $(RESULTS)/6_final.spef
+CHECK_SDC_func ?= constraints/kalimba_lod.func.sdc
+CHECK_SDC_shift ?= constraints/kalimba_lod.shift.sdc
+CHECK_CLOCK_SLEW_PS ?= 60
+CHECK_LIBS_slow = $(foreach vt,L R SL,$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz) \
+	$(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeram_256x64.lib
+CHECK_LIBS_fast = $(subst _SS_,_FF_,$(CHECK_LIBS_slow))
+CHECK_MODELS := --kit-models $(PLATFORM_DIR)/verilog/stdcell --models tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
+CLOCK_CHECKS := $(foreach mode,func shift,$(foreach corner,slow fast,check-clock-tree-$(mode)-$(corner)))
+
+.PHONY: checks check-scan-shift check-reset-x check-vt-share check-clock-tree $(CLOCK_CHECKS)
+checks: check-scan-shift check-reset-x check-vt-share check-clock-tree
+
+check-scan-shift:
+	python3 scripts/check_scan_shift.py --netlist $(CHECK_NETLIST) --lef $(LEFS) $(CHECK_MODELS) \
+	  --bench tb/scan_shift_tb.sv --work $(CHECKS)/scan_shift --simulate '$(SCAN_SHIFT_SIM)'
+
+check-reset-x:
+	python3 scripts/check_reset_x.py --rtl $(RTL_FILES) $(CHECK_MODELS) \
+	  --bench tb/reset_x_tb.sv --work $(CHECKS)/reset_x_rtl --simulate '$(RESET_X_RTL_SIM)'
+	python3 scripts/check_reset_x.py --netlist $(CHECK_NETLIST) $(CHECK_MODELS) \
+	  --bench tb/reset_x_tb.sv --work $(CHECKS)/reset_x_netlist --simulate '$(RESET_X_NETLIST_SIM)'
+
+check-vt-share:
+	python3 scripts/check_vt_share.py --netlist $(CHECK_NETLIST) $(if $(wildcard $(CHECK_DEF)),--def $(CHECK_DEF))
+
+# One timing session for each mode and corner, named check-clock-tree-MODE-CORNER
+check-clock-tree: $(CLOCK_CHECKS)
+$(CLOCK_CHECKS): check-clock-tree-%:
+	mkdir -p $(CHECKS)
+	CHECK_MODE=$(firstword $(subst -, ,$*)) CHECK_CORNER=$(lastword $(subst -, ,$*)) \
+	  CHECK_SDC=$(CHECK_SDC_$(firstword $(subst -, ,$*))) CHECK_SPEF=$(CHECK_SPEF_$(lastword $(subst -, ,$*))) \
+	  CHECK_LIBS='$(CHECK_LIBS_$(lastword $(subst -, ,$*)))' CHECK_NETLIST=$(CHECK_NETLIST) \
+	  CHECK_KIT_SLEW_PS=$(CHECK_CLOCK_SLEW_PS) CHECK_REPORT=$(CHECKS)/clock_$*.txt \
+	  sta -no_init -exit scripts/check_clock_tree.tcl > $(CHECKS)/clock_$*.log 2>&1; status=$$?; \
+	  grep -E '^(func|shift|FAIL|check-clock-tree)' $(CHECKS)/clock_$*.log; exit $$status
+
+# Whole sign-off on the final layout, then the project's own checks
+signoff: gds views picture check-floorplan equivalence
+	signoff run signoff/kalimba_lod.toml; status=$$?; $(MAKE) --no-print-directory -k -j 2 checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)
