@@ -18,9 +18,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Wire values, with the clock tree on M5
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/setrc.tcl
 
-# Constraints: the functional mode; the flow passes the path on under its own name after the tree
-export SDC_FILE = $(PROJECT_DIR)/constraints/kalimba_lod.func.sdc
+# Constraints: the functional mode with scan_en free; the flow passes the path on under its own name after
+# the tree. The hand-off views take the functional mode as sign-off reads it.
+export SDC_FILE = $(PROJECT_DIR)/constraints/kalimba_lod.layout.sdc
 export KL_SDC_FILE = $(SDC_FILE)
+export KL_FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/kalimba_lod.func.sdc
 
 # Floorplan: outline from the netlist (floorplan.mk), bands, SRAM rows, pins and grid
 ifneq ($(FLOORPLAN_MK),)

@@ -34,17 +34,17 @@ proc keep_registers_in {name patterns box} {
 lassign $::floorplan(core) core_x0 core_y0 core_x1 core_y1
 set east_edge [expr {$core_x1 - $::floorplan(east_column)}]
 set south_top [expr {$::floorplan(cache_y) - 2.0}]
-set quarter [expr {($core_x1 - $core_x0) / 4.0}]
 
 # Tags and miss queue in the west column above the front end, next to edge agreement and under the L1 pins
 set west_edge [expr {$core_x0 + $::floorplan(west_column)}]
 set tags_bottom [expr {$::floorplan(cache_y) + 0.5 * ($::floorplan(staging_y) - $::floorplan(cache_y))}]
 keep_registers_in tags {u_tags.*} [list $core_x0 $tags_bottom $west_edge $core_y1]
 
-# Output register, skid and freeze copies in the east column, where isect_ready enters
+# Output register, skid and freeze copies in the east column above the south band, where isect_ready enters
 keep_registers_in packer_output {u_packer.output_beat* u_packer.skid_* u_packer.g_freeze* u_packer.isect_valid*} \
-    [list $east_edge $core_y0 $core_x1 $core_y1]
+    [list $east_edge $south_top $core_x1 $core_y1]
 
-# Pass-through stages in the south band, stage A in the west quarter and stage B in the east quarter
-keep_registers_in node_stage_a {u_node_pipe.*data_a* u_node_pipe.valid_a*} [list $core_x0 $core_y0 [expr {$core_x0 + $quarter}] $south_top]
-keep_registers_in node_stage_b {u_node_pipe.*data_b* u_node_pipe.node_out_valid*} [list [expr {$core_x1 - $quarter}] $core_y0 $core_x1 $south_top]
+# Pass-through stages in the south band, stage A under the west column and stage B under the east column, each
+# next to its pins
+keep_registers_in node_stage_a {u_node_pipe.*data_a* u_node_pipe.valid_a*} [list $core_x0 $core_y0 $west_edge $south_top]
+keep_registers_in node_stage_b {u_node_pipe.*data_b* u_node_pipe.node_out_valid*} [list $east_edge $core_y0 $core_x1 $south_top]

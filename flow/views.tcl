@@ -14,7 +14,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 
 set ::sdc_no_driver 1
 set ::clock_tree_built 1
-source $::env(KL_SDC_FILE)
+source $::env(KL_FUNC_SDC_FILE)
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/kalimba_lod_$corner.spef
