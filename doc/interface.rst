@@ -24,7 +24,8 @@ Clocks and resets
      - Register port clock, 2.857 ns (350 MHz), asynchronous to ``clk``.
    * - ``rst_n``
      - in
-     - Active-low reset of the ``clk`` domain. Asserted asynchronously, released through a two-flop synchronizer.
+     - Active-low reset of the ``clk`` domain. Asynchronous at the pin, and synchronized to ``clk`` by two flops on
+       both assertion and release.
    * - ``cfg_rst_n``
      - in
      - Active-low reset of the ``cfg_clk`` domain, handled the same way.
@@ -48,8 +49,13 @@ pipeline register and the return of the register port's internal request and ack
 Effect of ``rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``hit_ready``, ``isect_valid``, ``l1_req_valid`` and ``l1_rsp_ready`` go low as soon as ``rst_n`` is low, and stay
-  low until two ``clk`` edges after its release. No hit, row or L1 line is transferred in that time.
+* The ``clk`` domain enters reset at a rising edge of ``clk``, two or three edges after ``rst_n`` falls (two
+  synchronizer stages), and leaves it two or three edges after ``rst_n`` rises. ``hit_ready``, ``isect_valid``,
+  ``l1_req_valid`` and ``l1_rsp_ready`` go low at the edge at which the domain enters reset and stay low until it
+  leaves, so they only ever change just after a rising edge of ``clk``, never between edges. Traversal and the
+  intersection unit keep running through our reset. No hit, row or L1 line is transferred while the domain is in
+  reset. A transfer in the cycles between ``rst_n`` falling and the domain entering reset is an accepted transfer,
+  and is then dropped as below.
 * Every hit that was accepted and has not yet left as a row beat is dropped. Its row is never sent.
 * The cache, the edge table, the miss queue and the settings return to their reset state (all slots invalid,
   all edge entries empty, the register values of the register table).
@@ -62,7 +68,11 @@ Effect of ``rst_n`` alone
 Effect of ``cfg_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``reg_ack`` goes low at once and stays low until the reset is released and the internal handshake is idle.
+* The ``cfg_clk`` domain enters reset two or three ``cfg_clk`` edges after ``cfg_rst_n`` falls. ``reg_ack`` goes
+  low at that edge and stays low until the reset is released and the internal handshake is idle.
+* An invalidation that has reached the ``clk`` side is still applied, but never acknowledged. The ``clk`` side
+  sees the internal request fall within the minimum ``cfg_rst_n`` length, so the next rising request is a new
+  access. It is performed after the pending invalidation and acknowledged on its own.
 * A register access in flight may or may not be performed. The settings in the ``clk`` domain keep their values.
 * The hit, intersection, L1 and pass-through interfaces carry on unaffected.
 
@@ -113,14 +123,12 @@ Hit link (west edge)
      - ``hit_tag``, returned with the row
      - unsigned 16
 
-``u`` is carried but not used for the row choice.
-
 Intersection link (east edge)
 -----------------------------
 
 ``isect_valid``, ``isect_ready`` and ``isect_data[511:0]``. A beat is transferred at a rising edge where both are high.
 Once ``isect_valid`` is high it stays high, with ``isect_data`` unchanged, until the beat is taken. ``isect_ready``
-may change in any cycle. While it is low the block stops its pipeline one cycle later and accepts hits only while
+may change in any cycle. While it is low the block stops its pipeline within two cycles and accepts hits only while
 its input skid has room.
 
 .. list-table:: Row beat
@@ -230,7 +238,8 @@ every hit accepted after ``reg_ack`` rises, and to none accepted before ``reg_re
 two may see either value. An invalidation is applied between two hits. Hits accepted before ``reg_req`` rises use
 the old cache and edge table, hits accepted after ``reg_ack`` rises find both empty, and hits in between may see
 either. A fill in flight at the invalidation completes and serves the hits already waiting on it, and its lattice
-is then discarded.
+is then discarded. Until then its slot matches no new hit and is not chosen as a victim, so its L1 id is not reused
+while the request is outstanding. A new hit on the same subtriangle misses and starts a fill of its own.
 
 Function
 --------
@@ -253,7 +262,15 @@ Decode depth
    flushed to zero. ``d0`` is the smallest ``d`` with ``L_d <= w`` in IEEE comparison (false when either side is NaN,
    and -0 equals +0). If there is none, ``d0`` is 5.
 3. ``d = clamp(d0 + LOD_BIAS, 0, 5)``.
-4. The row is ``r = 2^d - ((v * 2^d) >> 16)``, which lies between 1 and 2^d.
+4. The row is the one that holds the base of the microtriangle containing the hit. With ``n = 2^d``, the strip
+   row is ``r0 = n - ((v * n) >> 16)``. The fractional parts ``fu = (u * n) mod 2^16`` and ``fv = (v * n) mod 2^16``
+   tell an upright microtriangle (``fu + fv <= 2^16``, base on row ``r0``) from an inverted one (``fu + fv > 2^16``,
+   base on row ``r0 - 1``). The row is ``r0 - 1`` when the microtriangle is inverted and ``r0 > 1``, and ``r0``
+   otherwise, so it lies between 1 and 2^d. Strip 1 holds no inverted microtriangle, and a hit with
+   ``u + v > 1`` lies outside the subtriangle.
+
+   For example, at depth 1 a hit at u = 0.1, v = 0.33 lies in the upright corner microtriangle and returns row 2,
+   while a hit at u = 0.33, v = 0.33 lies in the inverted centre microtriangle and returns row 1.
 
 Edge agreement
 ~~~~~~~~~~~~~~

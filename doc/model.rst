@@ -110,8 +110,8 @@ ran before it.
        before its neighbor's hit, hits that are their own neighbors, and invalidation of the table
    * - ``depths``
      - 226
-     - every row of every depth with and without decimated edges, and every ``LOD_BIAS`` value with its unused
-       bits set
+     - every row of every depth with and without decimated edges, each reached from an upright or an inverted
+       microtriangle with the hit at a corner or inside it, and every ``LOD_BIAS`` value with its unused bits set
 
 ``python3 model/gen_cases.py --trace DIR`` also writes a readable line per command (depths, row, agreed levels and
 line address) into ``DIR``, which helps when a beat mismatches.
@@ -122,7 +122,9 @@ Self-checks
 ``python3 tests/test_model.py`` runs the model's own checks and exits with 1 on any failure. It compares ``fmul``
 and ``fadd`` with numpy's float32 on random operands, of which about 15,000 are exact ties, and checks products
 near 2^-126 against a separate rational implementation. It checks the depth against float32 arithmetic, the row
-choice for every ``v``, the lattice against a second decoder written vertex by vertex from the rules (counts,
+choice for every ``v`` on the edge ``u = 0``, the worked example of the row rule in :doc:`interface`, and the row of
+random points inside the subtriangle at every depth against the microtriangles that contain them, found by
+enumerating all of them, the lattice against a second decoder written vertex by vertex from the rules (counts,
 anchors at the corners, nesting of levels and the prediction alone on decimated edges), the edge table, the
-packing, and that the committed case files are current and replay to the same beats. ``--plant-fault`` makes the
+packing, and that the case files it writes are current and replay to the same beats. ``--plant-fault`` makes the
 rounding take ties away from zero, and the run must then fail.

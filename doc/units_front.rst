@@ -2,8 +2,8 @@ Front end
 =========
 
 The front end takes a hit record from the west port, computes its decode depth and row, and agrees its three edges
-with recently seen subtriangles before the tag stage sees it. It is a straight pipeline of seven stages, from the
-port skid in cycle 1 to the edge agreement register in cycle 7. Every stage after the skid loads only when
+with recently seen subtriangles before the tag stage sees it. It is a straight pipeline of eight stages, from the
+port skid in cycle 1 to the edge agreement register in cycle 8. Every stage after the skid loads only when
 ``front_run`` is high, which is ``freeze[0]`` low and the tag stage's registered ``front_hold`` low, so a stalled hit
 stays in place and no bubble is squeezed out. The register port, the pass-through and the synchronizer and clock
 gate wrappers are described at the end.
@@ -40,7 +40,7 @@ Footprint (``kl_footprint``)
 ----------------------------
 
 The footprint unit computes ``w = cone_spread * distance + cone_width`` in FP32 and compares it with the edge length
-scaled by 2^-d for d = 0 to 5. All its arithmetic follows the specification's floating-point rules: subnormal inputs
+scaled by 2^-d for d = 0 to 5, then picks the row that holds the base of the hit's microtriangle. All its arithmetic follows the specification's floating-point rules: subnormal inputs
 read as zero, rounding is to nearest even with an unbounded exponent, a result below the normal range is flushed
 to zero, and every NaN result is ``0x7FC00000``.
 
@@ -50,25 +50,48 @@ to zero, and every NaN result is ``0x7FC00000``.
    * - Cycle
      - Work
    * - 2
-     - 24 partial products of the significands reduced to a sum and a carry row by seven levels of carry-save
-       adders (``kl_fp_mul``), exponent sum and special cases
+     - 24 partial products of the significands reduced to eight rows by three levels of carry-save adders
+       (``kl_fp_mul``), exponent sum and special cases
    * - 3
-     - carry-propagate add, normalization by one bit, rounding, flush and overflow
+     - four more levels of carry-save adders down to a sum and a carry row. Beside it, the strip row at each
+       depth and whether the hit lies in an inverted microtriangle
    * - 4
-     - operands ordered by magnitude, the smaller significand aligned with guard, round and sticky bits, and the
-       exact difference of operands whose exponents differ by at most one (``kl_fp_add``)
+     - carry-propagate add, normalization by one bit, rounding, flush and overflow. Beside it, the row at each
+       depth
    * - 5
-     - add or subtract with one bit of normalization and rounding, or the leading zeros of the exact difference
-       counted and shifted out. Beside it, the six scaled edge lengths and, for each natural depth, the depth after
-       bias and clamp and its row
+     - both significands aligned to the other's exponent with guard, round and sticky bits and one of them chosen
+       by the exponent order, and the exact difference of operands whose exponents differ by at most one
+       (``kl_fp_add``). Beside it, for each natural depth, the depth after bias and clamp and its row
    * - 6
-     - six comparisons ``L_d <= w`` (``kl_fp_less_equal``), the first one that holds selects the depth and row
+     - add or subtract with one bit of normalization and rounding, or the leading zeros of the exact difference
+       counted and shifted out. Beside it, the edge length's class and the depth at which it flushes to zero
+   * - 7
+     - natural depth from one comparison ``L_0 <= w`` (``kl_fp_less_equal``), the exponent difference and one
+       significand comparison, then the depth and row selected
 
 A subtraction of operands whose exponents differ by two or more loses at most one leading bit, and one whose
 exponents differ by at most one is exact whenever it cancels a bit. We use this to split the add into a far path
-with rounding and a close path with a leading-zero shift, and the close difference is formed already in cycle 4.
-Only the flops for the fields still needed travel with the hit, and the row is chosen from six precomputed rows so
-the last stage holds no arithmetic after its comparisons.
+with rounding and a close path with a leading-zero shift, and the close difference is formed already in cycle 5.
+With equal exponents the borrow of the close difference orders the operands, so the add needs no magnitude compare.
+The multiply registers only the bits that its carry-save rows can set after three levels, 223 flops in all.
+
+The last stage does not compare the width with six scaled edge lengths. When ``L_0 <= w`` holds, the natural depth is
+0 whatever the operands are. Otherwise only a positive normal edge length can fit at a deeper level, because
+scaling keeps a negative, zero, infinite or NaN edge length on the same side of the width. For a positive normal
+edge length with exponent ``eE`` and a positive normal width with exponent ``eW``, ``L_d <= w`` first holds at
+``d = eE - eW``, or one deeper when the edge length's significand is the larger one, and ``L_d`` is flushed to zero
+from ``d = eE`` on. The natural depth is the lower of the two, and 5 when neither is reached. A zero width is met
+only by the flushed length, at ``d = eE`` when that is at most 5. For example, an edge length of 1.5 and a width of
+0.25 have an exponent difference of 2 and a larger edge significand, so ``d0 = 3`` (``L_3 = 0.1875``).
+
+The row at depth ``d`` comes from the strip between rows ``r0 - 1`` and ``r0``, with ``r0 = 2^d - ((v << d) >> 16)``.
+The low ``16 - d`` bits of ``u`` and ``v`` place the hit within its cell, and when they sum to more than one cell
+the hit lies in the inverted microtriangle, whose base is row ``r0 - 1`` (never below row 1). All six rows are
+computed in cycles 3 and 4 and the depth picks one, so the row costs no time in the last stage.
+
+The footprint unit and the edge agreement take the synchronized reset through one register of their own, so the
+block-wide reset tree drives one flop in each rather than every valid flop. They enter and leave reset one edge after
+the rest of the ``clk`` domain, which is still before the hit port can hand them a hit after the release.
 
 Edge agreement (``kl_edge_agree``)
 ----------------------------------
@@ -83,7 +106,7 @@ The whole update closes in one cycle because the search is done a cycle early. W
 stage, its four indices (subtriangle and three neighbors) are compared with all 32 entries, and the four 32-bit match
 vectors are registered beside the hit. The only entry that can change under them is the one written by the hit ahead
 in the same edge, and for that entry the match is taken from a comparison with the writing hit's index instead of the
-table. In cycle 7 the unit then only ORs the matched levels, takes the minimum and decodes the write enables from
+table. In cycle 8 the unit then only ORs the matched levels, takes the minimum and decodes the write enables from
 registered vectors.
 
 The invalidation token (``fp_inv``) clears every valid bit and the match vectors of the hit behind it in the edge
@@ -104,9 +127,10 @@ with ``inv_apply``. The
 ``reg_req`` to fall, and ``reg_ack`` falls once both ``reg_req`` and the returning acknowledge are low.
 
 A reset of either domain alone needs care, because the other domain keeps its state. The ``cfg_clk`` side has its own
-synchronizer of the ``rst_n`` pin, which clears the returning acknowledge synchronizer at once. An access in flight
-when ``rst_n`` falls is therefore acknowledged only after the ``clk`` side has performed it again after the release,
-on the reset values. An access already acknowledged has dropped its request and is never repeated. A ``cfg_rst_n``
+synchronizer of the ``rst_n`` pin, which clears the returning acknowledge synchronizer two ``cfg_clk`` edges after
+``rst_n`` falls. An acknowledge that reaches ``reg_ack`` before then belongs to an access that the ``clk`` side
+performed before it entered reset. Any other access in flight when ``rst_n`` falls is acknowledged only after the
+``clk`` side has performed it again after the release, on the reset values. An access already acknowledged has dropped its request and is never repeated. A ``cfg_rst_n``
 alone drops the request, and the ``clk`` side lowers its acknowledge when it sees the request go away. That takes a
 few ``clk`` cycles, well within the minimum length of ``cfg_rst_n``, so the handshake is idle when the ``cfg_clk``
 side comes out of reset. An invalidation abandoned in this way is still applied, because its token may already be
@@ -125,9 +149,13 @@ local. The pass-through has no reset and no freeze and always takes exactly two 
 Wrappers
 --------
 
-``kl_sync`` is a two-flop synchronizer with an asynchronous clear. ``kl_reset_sync`` asserts its output
-asynchronously and releases it after two flops of its own clock, and passes the reset pin straight through in
-``test_mode`` so that the tester controls reset. ``kl_clock_gate`` instantiates the kit's latch-based clock gate
+``kl_sync`` is a two-flop synchronizer with an asynchronous clear. ``kl_reset_sync`` passes the reset pin through two
+flops of its own clock, so its output both asserts and releases at a clock edge, and every handshake output of the
+domain changes only just after an edge. It passes the reset pin straight through in ``test_mode`` so that the tester
+controls reset. Its two flops have an asynchronous clear that only ``test_mode`` enables, and the output is
+``synced | (test_mode & rst_in_n)``, so with ``test_mode`` held at 0 timing sees the pin only at the first flop's
+data input. The parameter ``ASYNC_ASSERT`` keeps the clear on the raw pin in every mode, for a user that must act on
+the reset before the next edge of its clock. ``kl_clock_gate`` instantiates the kit's latch-based clock gate
 ``ICGx1_ASAP7_75t_L``, with ``scan_en`` on its test enable so that gated flops shift during scan.
 
 Verification

@@ -76,7 +76,7 @@ class Scenario:
     def hit(self, subtri, neighbors, fields, v, u=None, expect_edges=None, expect_depth=None):
         distance, cone_width, cone_spread, edge_length = fields
         hit = km.Hit(distance, cone_width, cone_spread, edge_length,
-                     self.rng.getrandbits(16) if u is None else u, v,
+                     u_inside(self.rng.getrandbits(16), v) if u is None else u, v,
                      subtri, *neighbors, self.next_tag)
         self.next_tag = (self.next_tag + 1) & 0xFFFF
         result = self.model.hit(hit)
@@ -88,11 +88,11 @@ class Scenario:
         self.results.append(result)
         return result
 
-    def hit_at(self, subtri, natural, neighbors=(NONE, NONE, NONE), v=None, expect_edges=None):
+    def hit_at(self, subtri, natural, neighbors=(NONE, NONE, NONE), v=None, expect_edges=None, u=None):
         """Hit with geometry that gives the natural depth, and a random row if v is None."""
         if v is None:
             v = random_v(self.rng)
-        return self.hit(subtri, neighbors, geometry(self.rng, natural), v, expect_edges=expect_edges)
+        return self.hit(subtri, neighbors, geometry(self.rng, natural), v, u=u, expect_edges=expect_edges)
 
     def quiesce(self):
         if not self.commands or self.commands[-1][0] != km.KIND_QUIESCE:
@@ -121,10 +121,33 @@ def random_v(rng):
     return rng.getrandbits(16)
 
 
-def v_for_row(rng, depth, row):
-    low = ((1 << depth) - row) << (16 - depth)
-    high = low + (1 << (16 - depth)) - 1
-    return rng.choice((low, high, rng.randint(low, high)))
+def u_inside(draw, v):
+    """A random 16-bit draw scaled to 0 to 1 - v, so the hit lies inside the subtriangle."""
+    return (draw * (0x10001 - v)) >> 16
+
+
+def point_for_row(rng, depth, row):
+    """u and v inside the subtriangle whose microtriangle has its base on the given row.
+
+    The point lies in an upright microtriangle of strip row, or in an inverted one of strip row + 1. Both
+    fractions are scaled to one cell of 2^(16 - depth) units here.
+    """
+    side = 1 << depth
+    cell = 1 << (16 - depth)
+    inverted = row < side and cell > 2 and rng.random() < 0.5
+    strip = row + 1 if inverted else row
+    column = rng.randint(0, row - 1)
+    if inverted:
+        fraction_v = rng.choice((2, cell - 1, rng.randint(2, cell - 1)))
+        fraction_u = rng.choice((cell - fraction_v + 1, cell - 1, rng.randint(cell - fraction_v + 1, cell - 1)))
+    else:
+        fraction_v = rng.choice((0, cell - 1, rng.randint(0, cell - 1)))
+        largest = min(cell - fraction_v, 0xFFFF)
+        fraction_u = rng.choice((0, largest, rng.randint(0, largest)))
+    u = column * cell + fraction_u
+    v = (side - strip) * cell + fraction_v
+    assert u + v <= 0x10000 and km.select_row(u, v, depth) == row, (depth, row, u, v)
+    return u, v
 
 
 def geometry(rng, natural):
@@ -403,16 +426,16 @@ def scenario_depths(memory, seed):
     # Every row of every depth, with and without decimated edges
     for depth in range(6):
         for row in range(1, (1 << depth) + 1):
-            result = scenario.hit_at(plain[depth], depth, v=v_for_row(rng, depth, row),
-                                     expect_edges=(depth, depth, depth))
+            u, v = point_for_row(rng, depth, row)
+            result = scenario.hit_at(plain[depth], depth, v=v, u=u, expect_edges=(depth, depth, depth))
             assert result.row == row
             if depth == 0:
                 continue
             levels = [rng.randint(0, depth) for _ in range(3)]
             levels[rng.randrange(3)] = rng.randint(0, depth - 1)
             neighbors = tuple(at_level[level] if level < depth else NONE for level in levels)
-            result = scenario.hit_at(decimated[depth], depth, neighbors, v_for_row(rng, depth, row),
-                                     expect_edges=levels)
+            u, v = point_for_row(rng, depth, row)
+            result = scenario.hit_at(decimated[depth], depth, neighbors, v, expect_edges=levels, u=u)
             assert result.row == row
 
     # Every bias, with the unused bits of LOD_BIAS set

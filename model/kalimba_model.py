@@ -196,8 +196,20 @@ def select_depth(natural, bias):
     return min(max(natural + bias, 0), MAX_DEPTH)
 
 
-def select_row(v, depth):
-    return (1 << depth) - ((v << depth) >> 16)
+def select_row(u, v, depth):
+    """Row holding the base of the microtriangle that contains the hit.
+
+    The strip between rows r0 - 1 and r0 holds upright microtriangles, based on row r0, and inverted ones, based
+    on row r0 - 1. Fractional parts of u and v at this depth that sum to more than one mark an inverted one, and a
+    sum of exactly one counts as upright. Strip 1 has no inverted microtriangle inside the subtriangle, so the row
+    stays within 1 to 2^depth even for a hit with u + v > 1.
+    """
+    strip_row = (1 << depth) - ((v << depth) >> 16)
+    fraction_u = (u << depth) & 0xFFFF
+    fraction_v = (v << depth) & 0xFFFF
+    if fraction_u + fraction_v > 0x10000 and strip_row > 1:
+        return strip_row - 1
+    return strip_row
 
 
 # Edge table
@@ -467,7 +479,7 @@ class KalimbaModel:
     def hit(self, hit):
         natural = natural_depth(hit)
         depth = select_depth(natural, signed_bias(self.lod_bias))
-        row = select_row(hit.v, depth)
+        row = select_row(hit.u, hit.v, depth)
         agreed = self.edge_table.agree(hit.subtri, hit.neighbors, depth)
         line = block_line(self.block_base, hit.subtri)
 

@@ -39,6 +39,14 @@ module kl_edge_agree
 
   assign front_run = !freeze & !front_hold;
 
+  // Local copy of the reset, one edge behind the rest as in the footprint unit, to keep the block-wide reset tree
+  // off the table and valid flops
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Table
   logic [ENTRIES-1:0]     entry_valid;
   logic [INDEX_WIDTH-1:0] entry_subtri [ENTRIES];
@@ -78,7 +86,7 @@ module kl_edge_agree
   assign write_select = found ? match[0] : next_entry;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       entry_valid <= '0;
       next_entry <= ENTRIES'(1);
     end else if (clear) begin
@@ -138,7 +146,7 @@ module kl_edge_agree
 
   // Stage 7 registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ea_valid <= 1'b0;
       ea_inv <= 1'b0;
     end else if (front_run) begin

@@ -1,10 +1,11 @@
 // Footprint unit: decode depth and row of each hit
 //
-// We compute the cone width at the hit as spread times distance plus width at the origin, a two-stage multiply
-// followed by a two-stage add. Beside them the scaled edge lengths, the depth for each possible natural depth after
-// bias and clamp, and the matching row are prepared, so the last stage only compares the width with six scaled
-// edge lengths and selects. All stages advance together while the front end runs. An invalidation token from the
-// hit port travels down the stages as a flag in place of a hit.
+// We compute the cone width at the hit as spread times distance plus width at the origin, a three-stage multiply
+// followed by a two-stage add. Beside them the row at each depth and the depth for each possible natural depth
+// after bias and clamp are prepared, along with the edge length's fields. The last stage finds the natural depth
+// from the exponent difference of edge length and width and one significand compare, then selects. All stages
+// advance together while the front end runs. An invalidation token from the hit port travels down the stages as a
+// flag in place of a hit.
 module kl_footprint
   import kl_pkg::*;
 (
@@ -14,10 +15,7 @@ module kl_footprint
     input  logic                         front_hold,
     input  logic                         hp_valid,
     input  logic                         hp_inv,
-    // The barycentric u is carried but never used
-    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [HIT_WIDTH-1:0]         hp_data,
-    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [BIAS_WIDTH-1:0]        hp_bias,
     input  logic [BASE_WIDTH-1:0]        hp_base,
     output logic                         hp_take,
@@ -39,11 +37,21 @@ module kl_footprint
   assign front_run = !freeze & !front_hold;
   assign hp_take = hp_valid & front_run;
 
+  // Local copy of the reset. The synchronized reset reaches the whole block, so we take it through one register
+  // here and keep its tree off the valid flops. The unit enters and leaves reset one edge after the rest, which is
+  // before the hit port can hand it the first hit.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Fields of the record at the skid head
   logic [FP_WIDTH-1:0]      hit_distance;
   logic [FP_WIDTH-1:0]      hit_cone_width;
   logic [FP_WIDTH-1:0]      hit_cone_spread;
   logic [FP_WIDTH-1:0]      hit_edge_length;
+  logic [UNORM16_WIDTH-1:0] hit_u;
   logic [UNORM16_WIDTH-1:0] hit_v;
   logic [INDEX_WIDTH-1:0]   hit_subtri;
   logic [3*INDEX_WIDTH-1:0] hit_nbr;
@@ -53,6 +61,7 @@ module kl_footprint
   assign hit_cone_width = hp_data[HIT_CONE_WIDTH_LSB+:FP_WIDTH];
   assign hit_cone_spread = hp_data[HIT_CONE_SPREAD_LSB+:FP_WIDTH];
   assign hit_edge_length = hp_data[HIT_EDGE_LENGTH_LSB+:FP_WIDTH];
+  assign hit_u = hp_data[HIT_U_LSB+:UNORM16_WIDTH];
   assign hit_v = hp_data[HIT_V_LSB+:UNORM16_WIDTH];
   assign hit_subtri = hp_data[HIT_SUBTRI_LSB+:INDEX_WIDTH];
   assign hit_nbr = hp_data[HIT_NBR0_LSB+:3*INDEX_WIDTH];
@@ -63,6 +72,7 @@ module kl_footprint
   logic [FP_WIDTH-1:0] width;
   logic [FP_WIDTH-1:0] cone_width_2;
   logic [FP_WIDTH-1:0] cone_width_3;
+  logic [FP_WIDTH-1:0] cone_width_4;
 
   kl_fp_mul multiply (
       .clk(clk),
@@ -76,25 +86,59 @@ module kl_footprint
       .clk(clk),
       .advance(front_run),
       .a(product),
-      .b(cone_width_3),
+      .b(cone_width_4),
       .sum(width)
   );
 
-  // Stages 2 to 4 carry the record
-  logic                     valid_2;
-  logic                     valid_3;
-  logic                     valid_4;
-  logic                     valid_5;
-  logic                     inv_2;
-  logic                     inv_3;
-  logic                     inv_4;
-  logic                     inv_5;
+  // Valid and token flags of stages 2 to 6
+  logic valid_2;
+  logic valid_3;
+  logic valid_4;
+  logic valid_5;
+  logic valid_6;
+  logic inv_2;
+  logic inv_3;
+  logic inv_4;
+  logic inv_5;
+  logic inv_6;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      valid_2 <= 1'b0;
+      valid_3 <= 1'b0;
+      valid_4 <= 1'b0;
+      valid_5 <= 1'b0;
+      valid_6 <= 1'b0;
+      fp_valid <= 1'b0;
+      inv_2 <= 1'b0;
+      inv_3 <= 1'b0;
+      inv_4 <= 1'b0;
+      inv_5 <= 1'b0;
+      inv_6 <= 1'b0;
+      fp_inv <= 1'b0;
+    end else if (front_run) begin
+      valid_2 <= hp_valid & !hp_inv;
+      valid_3 <= valid_2;
+      valid_4 <= valid_3;
+      valid_5 <= valid_4;
+      valid_6 <= valid_5;
+      fp_valid <= valid_6;
+      inv_2 <= hp_valid & hp_inv;
+      inv_3 <= inv_2;
+      inv_4 <= inv_3;
+      inv_5 <= inv_4;
+      inv_6 <= inv_5;
+      fp_inv <= inv_6;
+    end
+  end
+
+  // Record fields beside the arithmetic
   logic [FP_WIDTH-1:0]      edge_length_2;
   logic [FP_WIDTH-1:0]      edge_length_3;
   logic [FP_WIDTH-1:0]      edge_length_4;
+  logic [FP_WIDTH-1:0]      edge_length_5;
+  logic [UNORM16_WIDTH-1:0] u_2;
   logic [UNORM16_WIDTH-1:0] v_2;
-  logic [UNORM16_WIDTH-1:0] v_3;
-  logic [UNORM16_WIDTH-1:0] v_4;
   logic [BIAS_WIDTH-1:0]    bias_2;
   logic [BIAS_WIDTH-1:0]    bias_3;
   logic [BIAS_WIDTH-1:0]    bias_4;
@@ -102,49 +146,28 @@ module kl_footprint
   logic [INDEX_WIDTH-1:0]   subtri_3;
   logic [INDEX_WIDTH-1:0]   subtri_4;
   logic [INDEX_WIDTH-1:0]   subtri_5;
+  logic [INDEX_WIDTH-1:0]   subtri_6;
   logic [3*INDEX_WIDTH-1:0] nbr_2;
   logic [3*INDEX_WIDTH-1:0] nbr_3;
   logic [3*INDEX_WIDTH-1:0] nbr_4;
   logic [3*INDEX_WIDTH-1:0] nbr_5;
+  logic [3*INDEX_WIDTH-1:0] nbr_6;
   logic [TAG_WIDTH-1:0]     tag_2;
   logic [TAG_WIDTH-1:0]     tag_3;
   logic [TAG_WIDTH-1:0]     tag_4;
   logic [TAG_WIDTH-1:0]     tag_5;
+  logic [TAG_WIDTH-1:0]     tag_6;
   logic [BASE_WIDTH-1:0]    base_2;
   logic [BASE_WIDTH-1:0]    base_3;
   logic [BASE_WIDTH-1:0]    base_4;
   logic [BASE_WIDTH-1:0]    base_5;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_2 <= 1'b0;
-      valid_3 <= 1'b0;
-      valid_4 <= 1'b0;
-      valid_5 <= 1'b0;
-      fp_valid <= 1'b0;
-      inv_2 <= 1'b0;
-      inv_3 <= 1'b0;
-      inv_4 <= 1'b0;
-      inv_5 <= 1'b0;
-      fp_inv <= 1'b0;
-    end else if (front_run) begin
-      valid_2 <= hp_valid & !hp_inv;
-      valid_3 <= valid_2;
-      valid_4 <= valid_3;
-      valid_5 <= valid_4;
-      fp_valid <= valid_5;
-      inv_2 <= hp_valid & hp_inv;
-      inv_3 <= inv_2;
-      inv_4 <= inv_3;
-      inv_5 <= inv_4;
-      fp_inv <= inv_5;
-    end
-  end
+  logic [BASE_WIDTH-1:0]    base_6;
 
   always_ff @(posedge clk) begin
     if (front_run) begin
       cone_width_2 <= hit_cone_width;
       edge_length_2 <= hit_edge_length;
+      u_2 <= hit_u;
       v_2 <= hit_v;
       bias_2 <= hp_bias;
       subtri_2 <= hit_subtri;
@@ -154,39 +177,49 @@ module kl_footprint
 
       cone_width_3 <= cone_width_2;
       edge_length_3 <= edge_length_2;
-      v_3 <= v_2;
       bias_3 <= bias_2;
       subtri_3 <= subtri_2;
       nbr_3 <= nbr_2;
       tag_3 <= tag_2;
       base_3 <= base_2;
 
+      cone_width_4 <= cone_width_3;
       edge_length_4 <= edge_length_3;
-      v_4 <= v_3;
       bias_4 <= bias_3;
       subtri_4 <= subtri_3;
       nbr_4 <= nbr_3;
       tag_4 <= tag_3;
       base_4 <= base_3;
 
+      edge_length_5 <= edge_length_4;
       subtri_5 <= subtri_4;
       nbr_5 <= nbr_4;
       tag_5 <= tag_4;
       base_5 <= base_4;
+
+      subtri_6 <= subtri_5;
+      nbr_6 <= nbr_5;
+      tag_6 <= tag_5;
+      base_6 <= base_5;
     end
   end
 
-  // Scaled edge lengths, exact, flushed below the normal range
-  logic [FP_WIDTH-1:0] scaled_length [DEPTHS];
+  // Row at each depth: the strip's lower row, or its upper one for an inverted microtriangle. Fractions of u and
+  // v that sum to exactly one count as upright, and strip 1 has no inverted microtriangle.
+  logic [ROW_WIDTH-1:0] strip_row_3 [DEPTHS];
+  logic [DEPTHS-1:0]    inverted_3;
+  logic [ROW_WIDTH-1:0] row_at_depth_4 [DEPTHS];
 
-  always_comb begin
-    for (int depth = 0; depth < DEPTHS; depth++) begin
-      if (edge_length_4[30:23] == 8'hFF) begin
-        scaled_length[depth] = edge_length_4;
-      end else if (edge_length_4[30:23] <= 8'(depth)) begin
-        scaled_length[depth] = {edge_length_4[31], 31'd0};
-      end else begin
-        scaled_length[depth] = {edge_length_4[31], edge_length_4[30:23] - 8'(depth), edge_length_4[22:0]};
+  always_ff @(posedge clk) begin
+    if (front_run) begin
+      for (int depth = 0; depth < DEPTHS; depth++) begin
+        strip_row_3[depth] <= 6'(7'd1 << depth) - 6'(v_2 >> (16 - depth));
+        inverted_3[depth] <= {1'b0, 16'(u_2 << depth)} + {1'b0, 16'(v_2 << depth)} > 17'h10000;
+        if (inverted_3[depth] && strip_row_3[depth] > 6'd1) begin
+          row_at_depth_4[depth] <= strip_row_3[depth] - 6'd1;
+        end else begin
+          row_at_depth_4[depth] <= strip_row_3[depth];
+        end
       end
     end
   end
@@ -194,7 +227,11 @@ module kl_footprint
   // Depth and row for each natural depth
   logic signed [4:0]      biased_depth [DEPTHS];
   logic [DEPTH_WIDTH-1:0] depth_choice [DEPTHS];
+  logic [DEPTH_WIDTH-1:0] depth_choice_5 [DEPTHS];
+  logic [DEPTH_WIDTH-1:0] depth_choice_6 [DEPTHS];
   logic [ROW_WIDTH-1:0]   row_choice [DEPTHS];
+  logic [ROW_WIDTH-1:0]   row_choice_5 [DEPTHS];
+  logic [ROW_WIDTH-1:0]   row_choice_6 [DEPTHS];
 
   always_comb begin
     for (int natural = 0; natural < DEPTHS; natural++) begin
@@ -206,74 +243,85 @@ module kl_footprint
       end else begin
         depth_choice[natural] = biased_depth[natural][2:0];
       end
-      row_choice[natural] = 6'(7'd1 << depth_choice[natural]) - 6'({v_4, 5'd0} >> (5'd21 - 5'(depth_choice[natural])));
+      row_choice[natural] = row_at_depth_4[depth_choice[natural]];
     end
   end
 
-  // Stage 5 registers
-  logic [FP_WIDTH-1:0]    scaled_length_5 [DEPTHS];
-  logic [DEPTH_WIDTH-1:0] depth_choice_5 [DEPTHS];
-  logic [ROW_WIDTH-1:0]   row_choice_5 [DEPTHS];
-
   always_ff @(posedge clk) begin
     if (front_run) begin
-      for (int depth = 0; depth < DEPTHS; depth++) begin
-        scaled_length_5[depth] <= scaled_length[depth];
-        depth_choice_5[depth] <= depth_choice[depth];
-        row_choice_5[depth] <= row_choice[depth];
+      for (int natural = 0; natural < DEPTHS; natural++) begin
+        depth_choice_5[natural] <= depth_choice[natural];
+        row_choice_5[natural] <= row_choice[natural];
+        depth_choice_6[natural] <= depth_choice_5[natural];
+        row_choice_6[natural] <= row_choice_5[natural];
       end
     end
   end
 
-  assign fp_ahead_subtri = subtri_5;
-  assign fp_ahead_nbr = nbr_5;
+  // Edge length fields, ready for the last stage
+  logic [FP_WIDTH-1:0]    edge_length_6;
+  logic                   edge_normal_6;
+  logic [DEPTH_WIDTH-1:0] edge_flush_depth_6;
 
-  // Natural depth: first scaled length within the width
-  logic [DEPTHS-1:0] fits;
-  logic [DEPTHS-1:0] first_fit;
-
-  for (genvar depth = 0; depth < DEPTHS; depth++) begin : g_compare
-    kl_fp_less_equal compare (
-        .a(scaled_length_5[depth]),
-        .b(width),
-        .less_equal(fits[depth])
-    );
-  end
-
-  always_comb begin
-    first_fit = '0;
-    for (int depth = DEPTHS - 1; depth >= 0; depth--) begin
-      if (fits[depth]) begin
-        first_fit = '0;
-        first_fit[depth] = 1'b1;
-      end
-    end
-    if (fits == '0) begin
-      first_fit[MAX_DEPTH] = 1'b1;
-    end
-  end
-
-  // Select depth and row
-  logic [DEPTH_WIDTH-1:0] depth_selected;
-  logic [ROW_WIDTH-1:0]   row_selected;
-
-  always_comb begin
-    depth_selected = '0;
-    row_selected = '0;
-    for (int natural = 0; natural < DEPTHS; natural++) begin
-      depth_selected = depth_selected | ({DEPTH_WIDTH{first_fit[natural]}} & depth_choice_5[natural]);
-      row_selected = row_selected | ({ROW_WIDTH{first_fit[natural]}} & row_choice_5[natural]);
-    end
-  end
-
-  // Stage 6 registers
   always_ff @(posedge clk) begin
     if (front_run) begin
-      fp_depth <= depth_selected;
-      fp_row <= row_selected;
-      fp_tag <= tag_5;
-      fp_subtri <= subtri_5;
-      fp_base <= base_5;
+      edge_length_6 <= edge_length_5;
+      edge_normal_6 <= !edge_length_5[31] && edge_length_5[30:23] != 8'd0 && edge_length_5[30:23] != 8'hFF;
+      edge_flush_depth_6 <= edge_length_5[30:23] < 8'd5 ? edge_length_5[25:23] : 3'd5;
+    end
+  end
+
+  assign fp_ahead_subtri = subtri_6;
+  assign fp_ahead_nbr = nbr_6;
+
+  // Natural depth. When the edge length fits at depth 0 the answer is 0, whatever the operands. Otherwise only a
+  // positive normal edge length can fit deeper: against a zero width first where it flushes to zero, and against
+  // a positive normal width at the first depth that takes its exponent below the width's, or to the width's with
+  // a significand no larger.
+  logic              fits_whole;
+  logic              width_zero;
+  logic              width_positive_normal;
+  logic              significand_above;
+  logic signed [9:0] exponent_gap;
+  logic signed [9:0] first_depth;
+  logic [DEPTH_WIDTH-1:0] natural_depth;
+
+  kl_fp_less_equal compare (
+      .a(edge_length_6),
+      .b(width),
+      .less_equal(fits_whole)
+  );
+
+  assign width_zero = width[30:23] == 8'd0;
+  assign width_positive_normal = !width[31] && !width_zero && width[30:23] != 8'hFF;
+  assign significand_above = edge_length_6[22:0] > width[22:0];
+  assign exponent_gap = signed'({2'b00, edge_length_6[30:23]}) - signed'({2'b00, width[30:23]});
+  assign first_depth = exponent_gap + 10'(significand_above);
+
+  always_comb begin
+    if (fits_whole) begin
+      natural_depth = 3'd0;
+    end else if (edge_normal_6 && width_zero) begin
+      natural_depth = edge_flush_depth_6;
+    end else if (edge_normal_6 && width_positive_normal) begin
+      if (first_depth < signed'({7'd0, edge_flush_depth_6})) begin
+        natural_depth = first_depth[2:0];
+      end else begin
+        natural_depth = edge_flush_depth_6;
+      end
+    end else begin
+      natural_depth = 3'd5;
+    end
+  end
+
+  // Stage 7 registers
+  always_ff @(posedge clk) begin
+    if (front_run) begin
+      fp_depth <= depth_choice_6[natural_depth];
+      fp_row <= row_choice_6[natural_depth];
+      fp_tag <= tag_6;
+      fp_subtri <= subtri_6;
+      fp_base <= base_6;
     end
   end
 

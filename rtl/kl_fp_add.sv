@@ -48,7 +48,6 @@ module kl_fp_add
   logic        a_first;
   logic [7:0]  exponent_large;
   logic [23:0] significand_large;
-  logic [23:0] significand_small;
   logic        sign_large;
 
   assign magnitude_a = zero_a ? '0 : a[30:0];
@@ -58,60 +57,72 @@ module kl_fp_add
   assign a_first = !exponent_a_minus_b[8];
   assign exponent_large = a_first ? magnitude_a[30:23] : magnitude_b[30:23];
   assign significand_large = a_first ? {!zero_a, magnitude_a[22:0]} : {!zero_b, magnitude_b[22:0]};
-  assign significand_small = a_first ? {!zero_b, magnitude_b[22:0]} : {!zero_a, magnitude_a[22:0]};
   assign sign_large = a_first ? sign_a : sign_b;
 
-  // Align the smaller significand with guard, round and sticky
-  logic [7:0]  distance;
-  logic [26:0] extended_small;
+  // Align each significand to the other's exponent with guard, round and sticky. Both are shifted at once and
+  // the order picks one after, so the exponent compare does not delay the shifter.
+  logic [26:0] extended_a;
+  logic [26:0] extended_b;
+  logic [26:0] aligned_a;
+  logic [26:0] aligned_b;
+  logic        lost_a;
+  logic        lost_b;
   logic [26:0] aligned;
-  logic [26:0] lost_mask;
   logic        lost;
 
-  assign distance = a_first ? exponent_a_minus_b[7:0] : exponent_b_minus_a[7:0];
-  assign extended_small = {significand_small, 3'b000};
-
-  assign lost_mask = ~(27'h7FF_FFFF << distance[4:0]);
+  assign extended_a = {!zero_a, magnitude_a[22:0], 3'b000};
+  assign extended_b = {!zero_b, magnitude_b[22:0], 3'b000};
 
   always_comb begin
-    if (distance >= 8'd27) begin
-      aligned = '0;
-      lost = significand_small != '0;
+    if (exponent_b_minus_a[7:0] >= 8'd27) begin
+      aligned_a = '0;
+      lost_a = extended_a != '0;
     end else begin
-      aligned = extended_small >> distance[4:0];
-      lost = (extended_small & lost_mask) != '0;
+      aligned_a = extended_a >> exponent_b_minus_a[4:0];
+      lost_a = (extended_a & ~(27'h7FF_FFFF << exponent_b_minus_a[4:0])) != '0;
+    end
+    if (exponent_a_minus_b[7:0] >= 8'd27) begin
+      aligned_b = '0;
+      lost_b = extended_b != '0;
+    end else begin
+      aligned_b = extended_b >> exponent_a_minus_b[4:0];
+      lost_b = (extended_b & ~(27'h7FF_FFFF << exponent_a_minus_b[4:0])) != '0;
     end
   end
 
-  // Close subtraction, exact, large significand at bits 24:1
-  logic [24:0] close_a_b;
+  assign aligned = a_first ? aligned_b : aligned_a;
+  assign lost = a_first ? lost_b : lost_a;
+
+  // Close subtraction, exact, large significand at bits 24:1. With equal exponents the borrow of a - b orders
+  // the operands, so no separate magnitude compare is needed.
+  logic [25:0] close_a_b;
   logic [24:0] close_b_a;
   logic [24:0] close_a_half_b;
   logic [24:0] close_b_half_a;
   logic        exponents_equal;
   logic        a_one_above;
   logic        b_one_above;
-  logic        a_larger;
+  logic        b_larger;
   logic [24:0] close_difference;
 
-  assign close_a_b = {!zero_a, magnitude_a[22:0], 1'b0} - {!zero_b, magnitude_b[22:0], 1'b0};
+  assign close_a_b = {1'b0, !zero_a, magnitude_a[22:0], 1'b0} - {1'b0, !zero_b, magnitude_b[22:0], 1'b0};
   assign close_b_a = {!zero_b, magnitude_b[22:0], 1'b0} - {!zero_a, magnitude_a[22:0], 1'b0};
   assign close_a_half_b = {!zero_a, magnitude_a[22:0], 1'b0} - {1'b0, !zero_b, magnitude_b[22:0]};
   assign close_b_half_a = {!zero_b, magnitude_b[22:0], 1'b0} - {1'b0, !zero_a, magnitude_a[22:0]};
   assign exponents_equal = magnitude_a[30:23] == magnitude_b[30:23];
   assign a_one_above = exponent_a_minus_b == 9'd1;
   assign b_one_above = exponent_b_minus_a == 9'd1;
-  assign a_larger = magnitude_a >= magnitude_b;
+  assign b_larger = close_a_b[25];
 
   always_comb begin
     if (a_one_above) begin
       close_difference = close_a_half_b;
     end else if (b_one_above) begin
       close_difference = close_b_half_a;
-    end else if (a_larger) begin
-      close_difference = close_a_b;
-    end else begin
+    end else if (b_larger) begin
       close_difference = close_b_a;
+    end else begin
+      close_difference = close_a_b[24:0];
     end
   end
 
@@ -146,10 +157,10 @@ module kl_fp_add
         overflow[step] <= {1'b0, exponent_large} + 9'(step) >= 9'd256;
       end
       significand <= significand_large;
-      addend <= {aligned[26:1], aligned[0] | lost};
+      addend <= (sign_a ^ sign_b) ? ~{aligned[26:1], aligned[0] | lost} : {aligned[26:1], aligned[0] | lost};
       difference <= close_difference;
       sign <= sign_large;
-      close_sign <= a_larger ? sign_a : sign_b;
+      close_sign <= (a_one_above || (!b_one_above && !b_larger)) ? sign_a : sign_b;
       result_nan <= nan_a | nan_b | (top_a & top_b & (sign_a ^ sign_b));
       result_infinity <= top_a | top_b;
       infinity_sign <= top_a ? sign_a : sign_b;
@@ -161,8 +172,8 @@ module kl_fp_add
   // Far path: add or subtract, then one bit of normalization
   logic [27:0] total;
 
-  assign total = subtract ? ({1'b0, significand, 3'b000} - {1'b0, addend})
-                          : ({1'b0, significand, 3'b000} + {1'b0, addend});
+  // The addend is held inverted for a subtraction, which then only needs the carry in
+  assign total = {1'b0, significand, 3'b000} + {subtract, addend} + 28'(subtract);
 
   // Rounding for each normalization, chosen by the top bits of the total at the end
   logic        round_up [3];

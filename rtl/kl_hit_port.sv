@@ -77,7 +77,8 @@ module kl_hit_port
   end
 
   // Records in the skid when the request is first seen go ahead of the token; inv_req stays high until the
-  // token has reached the tag stage, so one request sends exactly one token
+  // token has reached the tag stage, so one request sends exactly one token. The second entry is only full
+  // while the head is, so the count needs no adder.
   always_ff @(posedge clk) begin
     if (!rst_n || !inv_req) begin
       inv_seen <= 1'b0;
@@ -85,7 +86,7 @@ module kl_hit_port
       inv_ahead <= 2'd0;
     end else if (!inv_seen) begin
       inv_seen <= 1'b1;
-      inv_ahead <= 2'(head_valid_next) + 2'(second_valid_next);
+      inv_ahead <= second_valid_next ? 2'd2 : {1'b0, head_valid_next};
     end else begin
       if (inv_due && hp_take) begin
         inv_sent <= 1'b1;

@@ -294,14 +294,63 @@ def test_depth_special_cases():
 
 
 def test_row_choice():
+    # On the edge u = 0 every microtriangle is upright, so the row is the strip's
     for depth in range(6):
         side = 1 << depth
-        assert km.select_row(0, depth) == side
-        assert km.select_row(0xFFFF, depth) == 1
-        rows = [km.select_row(v, depth) for v in range(1 << 16)]
+        assert km.select_row(0, 0, depth) == side
+        assert km.select_row(0, 0xFFFF, depth) == 1
+        rows = [km.select_row(0, v, depth) for v in range(1 << 16)]
         assert all(rows[i] >= rows[i + 1] for i in range(len(rows) - 1))
         for row in range(1, side + 1):
             assert rows.count(row) == 1 << (16 - depth)
+
+
+def test_row_worked_example():
+    # Depth 1: P in the upright corner microtriangle based on row 2, Q in the inverted centre one based on row 1
+    p_u, p_v = round(0.1 * 65536), round(0.33 * 65536)
+    q_u = q_v = round(0.33 * 65536)
+    assert km.select_row(p_u, p_v, 1) == 2
+    assert km.select_row(q_u, q_v, 1) == 1
+
+
+def microtriangles(depth):
+    """Every microtriangle of a depth: corners in units of 2^-16 as (u, v), and the row of its base."""
+    side = 1 << depth
+    cell = 1 << (16 - depth)
+    found = []
+    for strip in range(1, side + 1):
+        low_v = (side - strip) * cell
+        for column in range(strip):
+            left = column * cell
+            found.append((((left, low_v), (left + cell, low_v), (left, low_v + cell)), strip))
+            if column < strip - 1:
+                found.append((((left + cell, low_v), (left + cell, low_v + cell), (left, low_v + cell)), strip - 1))
+    return found
+
+
+def contains(corners, u, v):
+    (u0, v0), (u1, v1), (u2, v2) = corners
+    signs = []
+    for (ua, va), (ub, vb) in ((corners[0], corners[1]), (corners[1], corners[2]), (corners[2], corners[0])):
+        signs.append((ub - ua) * (v - va) - (vb - va) * (u - ua))
+    return all(sign >= 0 for sign in signs) or all(sign <= 0 for sign in signs)
+
+
+def test_row_against_geometry():
+    # Closed microtriangles, so a point on a shared side may take the base row of either
+    rng = random.Random(5)
+    for depth in range(6):
+        triangles = microtriangles(depth)
+        assert len(triangles) == 1 << (2 * depth)
+        points = [(0, 0), (0, 0xFFFF), (0xFFFF, 0), (0x8000, 0x8000)]
+        while len(points) < 1500:
+            u, v = rng.getrandbits(16), rng.getrandbits(16)
+            if u + v <= 0x10000:
+                points.append((u, v))
+        for u, v in points:
+            rows = {row for corners, row in triangles if contains(corners, u, v)}
+            assert rows, (depth, u, v)
+            assert km.select_row(u, v, depth) in rows, (depth, u, v, rows)
 
 
 # Lattice
@@ -528,8 +577,10 @@ def read_hex(path):
 def test_cases_are_current():
     with tempfile.TemporaryDirectory() as folder:
         gen_cases.generate(Path(folder))
+        # Other generators write into the same folder, each file naming its generator on the first line
         fresh = sorted(path.name for path in Path(folder).iterdir())
-        committed = sorted(path.name for path in CASES.iterdir())
+        committed = sorted(path.name for path in CASES.iterdir()
+                           if path.read_text().split("\n", 1)[0] == gen_cases.HEADER)
         assert fresh == committed, (fresh, committed)
         for name in fresh:
             assert (Path(folder) / name).read_bytes() == (CASES / name).read_bytes(), f"{name} is out of date"

@@ -49,13 +49,21 @@ def random_hit(rng, pool):
     def index():
         return 0xFFFFF if rng.random() < 0.15 else rng.choice(pool)
 
+    # Points on and beside the diagonal that splits a cell into its upright and inverted microtriangles
+    v = rng.choice([0, 1, 0x7FFF, 0x8000, 0xFFFF, rng.getrandbits(16), rng.getrandbits(16)])
+    depth_guess = rng.randint(0, 5)
+    cell = 1 << (16 - depth_guess)
+    diagonal = (v // cell + 1) * cell - v
+    u = rng.choice([rng.getrandbits(16), rng.randint(0, 0x10000 - v) if v else rng.getrandbits(16),
+                    (diagonal + rng.randint(-1, 1)) % cell + cell * rng.randint(0, (1 << depth_guess) - 1)])
+
     return model.Hit(
         distance=field(rng, distance),
         cone_width=field(rng, width * share),
         cone_spread=field(rng, spread),
         edge_length=field(rng, edge_length),
-        u=rng.getrandbits(16),
-        v=rng.choice([0, 1, 0x7FFF, 0x8000, 0xFFFF, rng.getrandbits(16)]),
+        u=u & 0xFFFF,
+        v=v,
         subtri=0xFFFFF if rng.random() < 0.02 else rng.choice(pool),
         nbr0=index(),
         nbr1=index(),
@@ -116,7 +124,7 @@ def main():
             hit, bias, base = hits[position]
             position += 1
             depth = model.select_depth(model.natural_depth(hit), model.signed_bias(bias))
-            row = model.select_row(hit.v, depth)
+            row = model.select_row(hit.u, hit.v, depth)
             agreed = table.agree(hit.subtri, hit.neighbors, depth)
             edges = agreed[0] | agreed[1] << 3 | agreed[2] << 6
             depths[depth] += 1

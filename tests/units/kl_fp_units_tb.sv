@@ -36,7 +36,7 @@ module kl_fp_units_tb;
     in = $fopen(vector_file, "r");
     out = $fopen(result_file, "w");
     while ($fscanf(in, "%h %h\n", a, b) == 2) begin
-      repeat (2) @(posedge clk);
+      repeat (4) @(posedge clk);
       #0.5;
       $fwrite(out, "%h %h\n", product, sum);
     end
