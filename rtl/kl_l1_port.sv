@@ -1,6 +1,7 @@
 // L1 side: request issue, return skid, staging writes and decoder start
 //
-// Requests from the tag stage queue up and leave through a request register that follows l1_req_ready directly.
+// Requests from the tag stage queue up and leave through a request register that loads while empty and clears
+// on l1_req_ready.
 // Returned lines land in a two-entry skid and are written across the eight staging banks at line address
 // {2'b00, id, last}. Once the second line of an id is written, the slot is queued for the decoder, with the depth
 // and agreed edges kept here per id since the request. The request queue, the request register and the return
@@ -51,20 +52,29 @@ module kl_l1_port
 
   localparam int REQUEST_POINTER = $clog2(REQUEST_DEPTH);
 
+  // Local copy of the reset for the flops that reset synchronously, so that the block-wide reset net drives one
+  // flop here. The port handshake flops keep the block reset.
+  logic                     local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // Request queue; the tag stage counts credits for it and the request register, so it never overflows
   logic [33:0]              queue_addr [REQUEST_DEPTH];
   logic [SLOT_WIDTH-1:0]    queue_id [REQUEST_DEPTH];
   logic [REQUEST_POINTER-1:0] queue_write;
   logic [REQUEST_POINTER-1:0] queue_read;
   logic [REQUEST_POINTER:0] queue_count;
-  logic                     port_load;
   logic                     queue_pop;
 
-  assign port_load = !l1_req_valid || l1_req_ready;
-  assign queue_pop = port_load && queue_count != '0;
+  // The request register loads only while it is empty, so l1_req_ready reaches the valid flop alone and never the
+  // 39 field flops, the queue or its count. A taken request leaves one idle cycle before the next, which still
+  // sends requests as fast as L1 returns their two lines.
+  assign queue_pop = !l1_req_valid && queue_count != '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       queue_write <= '0;
       queue_read <= '0;
       queue_count <= '0;
@@ -86,7 +96,9 @@ module kl_l1_port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       l1_req_valid <= 1'b0;
-    end else if (port_load) begin
+    end else if (l1_req_valid) begin
+      l1_req_valid <= !l1_req_ready;
+    end else begin
       l1_req_valid <= queue_count != '0;
     end
   end
@@ -98,12 +110,9 @@ module kl_l1_port
     end
   end
 
+  // No reset needed: l1_req_valid is low throughout a reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_taken <= 1'b0;
-    end else begin
-      request_taken <= l1_req_valid && l1_req_ready;
-    end
+    request_taken <= l1_req_valid && l1_req_ready;
   end
 
   // Depth and edges of each id, kept until its decoder start
@@ -127,13 +136,18 @@ module kl_l1_port
   logic [1:0]               skid_count_next;
   logic                     skid_push;
   logic                     skid_pop;
+  logic [1:0]               skid_taken;
+  logic                     skid_full_next;
 
   assign skid_push = l1_rsp_valid && l1_rsp_ready;
   assign skid_pop = line_valid && line_ready;
   assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
 
+  // A push only happens below two entries, so the skid fills when it held one and nothing leaves
+  assign skid_full_next = !skid_pop && (skid_count == 2'd2 || (skid_push && skid_count == 2'd1));
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       skid_write <= 1'b0;
       skid_read <= 1'b0;
       skid_count <= '0;
@@ -148,15 +162,25 @@ module kl_l1_port
     if (!rst_n) begin
       l1_rsp_ready <= 1'b0;
     end else begin
-      l1_rsp_ready <= skid_count_next != 2'd2;
+      l1_rsp_ready <= !skid_full_next;
+    end
+  end
+
+  // Each free entry samples the return pins in every cycle, and a push only marks the write entry as taken, so
+  // l1_rsp_valid drives the count and pointers but none of the 512 data flops
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      skid_taken[k] = skid_count == 2'd2 || (skid_count == 2'd1 && skid_read == 1'(k));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (skid_push) begin
-      skid_id[skid_write] <= l1_rsp_id;
-      skid_last[skid_write] <= l1_rsp_last;
-      skid_data[skid_write] <= l1_rsp_data;
+    for (int k = 0; k < 2; k++) begin
+      if (!skid_taken[k]) begin
+        skid_id[k] <= l1_rsp_id;
+        skid_last[k] <= l1_rsp_last;
+        skid_data[k] <= l1_rsp_data;
+      end
     end
   end
 
@@ -172,25 +196,37 @@ module kl_l1_port
   logic                     start_push;
   logic                     start_pop;
   logic                     start_hold;
-  logic [SLOT_WIDTH-1:0]    start_head;
   logic                     start_hold_valid;
+  logic                     head_valid;
+  logic [SLOT_WIDTH-1:0]    head_id;
+  logic                     head_take;
 
+  // The queue head waits in its own register, so the per-id depth and edges are read with a registered index.
+  // The head refills only when empty, which leaves a cycle between starts; a start needs far more than that.
   assign start_push = skid_pop && skid_last[skid_read];
   assign start_hold = start_hold_valid && !dec_start_ready;
-  assign start_pop = !freeze && !start_hold && start_count != '0;
-  assign start_head = start_id[start_read];
+  assign head_take = !start_hold && head_valid;
+  assign start_pop = !head_valid && start_count != '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       start_write <= '0;
       start_read <= '0;
       start_count <= '0;
       start_hold_valid <= 1'b0;
+      head_valid <= 1'b0;
     end else if (!freeze) begin
       start_write <= start_write + SLOT_WIDTH'(start_push);
       start_read <= start_read + SLOT_WIDTH'(start_pop);
       start_count <= start_count + (SLOT_WIDTH + 1)'(start_push) - (SLOT_WIDTH + 1)'(start_pop);
-      start_hold_valid <= start_hold || start_pop;
+      start_hold_valid <= start_hold || head_take;
+      head_valid <= start_pop || (head_valid && !head_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!freeze && start_pop) begin
+      head_id <= start_id[start_read];
     end
   end
 
@@ -201,10 +237,10 @@ module kl_l1_port
   end
 
   always_ff @(posedge clk) begin
-    if (start_pop) begin
-      dec_start_slot <= start_head;
-      dec_start_depth <= id_depth[start_head];
-      dec_start_edges <= id_edges[start_head];
+    if (!freeze && head_take) begin
+      dec_start_slot <= head_id;
+      dec_start_depth <= id_depth[head_id];
+      dec_start_edges <= id_edges[head_id];
     end
   end
 

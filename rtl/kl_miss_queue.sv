@@ -27,7 +27,6 @@ module kl_miss_queue
 
     // Replay
     output logic                   replay_valid,
-    output logic                   replay_valid_next,
     output logic [SLOT_WIDTH-1:0]  replay_slot,
     output logic [ROW_WIDTH-1:0]   replay_row,
     output logic [TAG_WIDTH-1:0]   replay_tag,
@@ -42,37 +41,45 @@ module kl_miss_queue
   logic [ROW_WIDTH-1:0]  entry_row [DEPTH];
   logic [TAG_WIDTH-1:0]  entry_tag [DEPTH];
   logic [COUNT_WIDTH-1:0] used;
+  logic [COUNT_WIDTH-1:0] used_up;
+  logic [COUNT_WIDTH-1:0] used_down;
 
+  // The entry the next parked hit takes and the entry the next replay takes are registers, chosen a cycle ahead
+  // from the registered flags, so neither choice sits behind the late park decision. A parked hit or a replay
+  // taken at an edge moves its choice on to the next lowest entry. Entries freed or made ready at an edge are
+  // seen one cycle later.
   logic [DEPTH-1:0]      free_select;
   logic [DEPTH-1:0]      pick_select;
   logic                  pick_any;
+  logic [DEPTH-1:0]      free_now;
+  logic [DEPTH-1:0]      ready_now;
   logic                  replay_load;
   logic [SLOT_WIDTH-1:0] pick_slot;
   logic [ROW_WIDTH-1:0]  pick_row;
   logic [TAG_WIDTH-1:0]  pick_tag;
 
-  // Lowest free entry and lowest ready entry
-  always_comb begin
-    free_select = '0;
-    for (int e = DEPTH - 1; e >= 0; e--) begin
-      if (!entry_valid[e]) begin
-        free_select = '0;
-        free_select[e] = 1'b1;
-      end
+  function automatic logic [DEPTH-1:0] lowest(logic [DEPTH-1:0] candidates);
+    logic [DEPTH-1:0] select;
+    for (int e = 0; e < DEPTH; e++) begin
+      select[e] = candidates[e] && !(|(candidates & ((DEPTH'(1) << e) - DEPTH'(1))));
+    end
+    return select;
+  endfunction
+
+  assign free_now = ~entry_valid;
+  assign ready_now = entry_valid & entry_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_select <= DEPTH'(1);
+      pick_select <= '0;
+      pick_any <= 1'b0;
+    end else if (!freeze) begin
+      free_select <= park_valid ? lowest(free_now & ~free_select) : lowest(free_now);
+      pick_select <= replay_load ? lowest(ready_now & ~pick_select) : lowest(ready_now);
+      pick_any <= replay_load ? |(ready_now & ~pick_select) : |ready_now;
     end
   end
-
-  always_comb begin
-    pick_select = '0;
-    for (int e = DEPTH - 1; e >= 0; e--) begin
-      if (entry_valid[e] && entry_ready[e]) begin
-        pick_select = '0;
-        pick_select[e] = 1'b1;
-      end
-    end
-  end
-
-  assign pick_any = |(entry_valid & entry_ready);
 
   always_comb begin
     pick_slot = '0;
@@ -87,14 +94,13 @@ module kl_miss_queue
 
   // Replay register
   assign replay_load = (!replay_valid || replay_take) && pick_any;
-  assign replay_valid_next = replay_load || (replay_valid && !replay_take);
   assign nearly_full = used >= COUNT_WIDTH'(DEPTH - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_valid <= 1'b0;
     end else if (!freeze) begin
-      replay_valid <= replay_valid_next;
+      replay_valid <= replay_load || (replay_valid && !replay_take);
     end
   end
 
@@ -107,13 +113,22 @@ module kl_miss_queue
   end
 
   // Entry state
+  // The count's three possible next values are formed from the register alone, so the late park decision only
+  // selects one
+  assign used_up = used + COUNT_WIDTH'(1);
+  assign used_down = used - COUNT_WIDTH'(1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
       entry_ready <= '0;
       used <= '0;
     end else if (!freeze) begin
-      used <= used + COUNT_WIDTH'(park_valid) - COUNT_WIDTH'(replay_load);
+      if (park_valid && !replay_load) begin
+        used <= used_up;
+      end else if (!park_valid && replay_load) begin
+        used <= used_down;
+      end
       for (int e = 0; e < DEPTH; e++) begin
         if (park_valid && free_select[e]) begin
           entry_valid[e] <= 1'b1;
@@ -128,10 +143,12 @@ module kl_miss_queue
     end
   end
 
+  // The lowest free entry takes the fields in every cycle, whether or not a hit parks, so the park decision
+  // reaches only the valid and ready flags
   always_ff @(posedge clk) begin
     if (!freeze) begin
       for (int e = 0; e < DEPTH; e++) begin
-        if (park_valid && free_select[e]) begin
+        if (free_select[e]) begin
           entry_slot[e] <= park_slot;
           entry_row[e] <= park_row;
           entry_tag[e] <= park_tag;

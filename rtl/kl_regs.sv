@@ -61,8 +61,11 @@ module kl_regs
     end
   end
 
-  // The clk-domain reset, seen in cfg_clk, clears the returning acknowledge
-  kl_reset_sync core_reset_sync (
+  // The clk-domain reset, seen in cfg_clk, clears the returning acknowledge at once, so that an access the clk
+  // side performed just before its reset is never acknowledged while rst_n is low
+  kl_reset_sync #(
+      .ASYNC_ASSERT(1'b1)
+  ) core_reset_sync (
       .clk(cfg_clk),
       .rst_in_n(rst_in_n),
       .test_mode(test_mode),
@@ -112,6 +115,13 @@ module kl_regs
 
   logic request_synced;
   logic perform;
+  logic local_rst_n;
+
+  // Local copy of the reset for the settings and the handshake, so that the block-wide reset net drives one flop
+  // here. The synchronizer keeps the block reset, which holds the request low one cycle longer than needed.
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
 
   kl_sync request_sync (
       .clk(clk),
@@ -138,7 +148,7 @@ module kl_regs
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       set_bias <= '0;
       set_base <= '0;
     end else if (perform && write_in) begin
@@ -162,7 +172,7 @@ module kl_regs
   logic inv_kept;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       inv_req <= 1'b0;
       inv_kept <= 1'b0;
       ack_level <= 1'b0;

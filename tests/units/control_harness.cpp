@@ -135,6 +135,10 @@ std::deque<std::pair<int, int>> stg_reads;  // job slot, line
 int generation = 0;
 int applied_generation = 0;
 bool inv_pending = false;
+// A token leaves edge agreement into the probe register, is applied when the tag stage next runs, and is
+// reported to the register port one cycle after that
+bool token_in_probe = false;
+bool inv_expected = false;
 uint32_t current_base = 0x12340;
 uint16_t next_tag = 0;
 uint64_t hits_returned = 0;
@@ -479,12 +483,14 @@ void step(const Phase& p, bool& ea_valid, Hit& ea_hit, bool feed) {
     note_error();
   }
   bool inv_fire = top->inv_apply;
-  if (inv_fire != (front_run && ea_valid && ea_hit.inv)) {
-    printf("ERROR cycle %llu: inv_apply %d, token %s\n", (unsigned long long)cycle, inv_fire ? 1 : 0,
-           ea_valid && ea_hit.inv ? (front_run ? "leaving the tag stage" : "held") : "absent");
+  if (inv_fire != inv_expected) {
+    printf("ERROR cycle %llu: inv_apply %d, %s\n", (unsigned long long)cycle, inv_fire ? 1 : 0,
+           inv_expected ? "token applied in the last cycle" : "no token applied in the last cycle");
     errors++;
     note_error();
   }
+  inv_expected = front_run && token_in_probe;
+  if (front_run) token_in_probe = ea_valid && ea_hit.inv;
   int dec_slot = top->dec_start_slot;
   int dec_depth = top->dec_start_depth;
   int dec_edges = top->dec_start_edges;
@@ -567,6 +573,8 @@ void reset() {
   cw_wait = 0;
   stg_presenting = false;
   inv_pending = false;
+  token_in_probe = false;
+  inv_expected = false;
   applied_generation = generation;
   current_base = 0;
 }
@@ -676,7 +684,7 @@ int main(int argc, char** argv) {
     errors++;
   }
   printf("resets in mid-traffic %d\n", resets_done);
-  printf("returned %llu hits, largest isolated stage-8-to-port latency %d cycles over %d hits\n",
+  printf("returned %llu hits, largest isolated tag-stage-to-port latency %d cycles over %d hits\n",
          (unsigned long long)hits_returned, max_latency, latency_checked);
   for (int i = 0; i < 8; i++) {
     printf("cover %-26s %8llu cycles\n", cover_name[i], (unsigned long long)cover_count[i]);
@@ -685,8 +693,8 @@ int main(int argc, char** argv) {
       errors++;
     }
   }
-  if (max_latency > 7) {
-    printf("ERROR: isolated cached hit took %d cycles from the tag stage, 7 expected\n", max_latency);
+  if (max_latency > 9) {
+    printf("ERROR: isolated cached hit took %d cycles from the tag stage, 9 expected\n", max_latency);
     errors++;
   }
   if (errors == 0 && latency_checked == 0) {

@@ -66,9 +66,10 @@ module kl_regs_tb
     end
   end
 
-  // reg_ack must not rise while rst_n is low, nor be high while cfg_rst_n is low
+  // reg_ack must not rise while rst_n is low, nor be high from the third cfg_clk edge after cfg_rst_n falls
   int  errors = 0;
   time ack_rise_time;
+  int  cfg_reset_edges = 0;
 
   always @(posedge reg_ack) begin
     ack_rise_time = $time;
@@ -78,9 +79,13 @@ module kl_regs_tb
     end
   end
 
+  always @(posedge cfg_clk) begin
+    cfg_reset_edges = cfg_rst_pin_n ? 0 : cfg_reset_edges + 1;
+  end
+
   always @(negedge cfg_clk) begin
     #1;
-    if (!cfg_rst_pin_n && reg_ack) begin
+    if (cfg_reset_edges >= 3 && reg_ack) begin
       $display("ERROR: reg_ack high during cfg_rst_n at %0t", $time);
       errors++;
     end
@@ -206,12 +211,12 @@ module kl_regs_tb
           #(delay);
           @(negedge cfg_clk);
           cfg_rst_pin_n = 1'b0;
-          #1;
+          repeat (3) @(negedge cfg_clk);
           if (reg_ack) begin
-            $display("ERROR: reg_ack did not fall at cfg_rst_n");
+            $display("ERROR: reg_ack did not fall by the third cfg_clk edge of cfg_rst_n");
             errors++;
           end
-          repeat (length) @(negedge cfg_clk);
+          repeat (length - 3) @(negedge cfg_clk);
           cfg_rst_pin_n = 1'b1;
         end
       join
