@@ -50,12 +50,15 @@ Setup uncertainty is 21 ps and hold uncertainty 8 ps on every clock in both mode
 derates of 5% early and late on cells and nets, and 10% on the SRAMs, whose only timing view is typical. Setup is
 closed at SS, and hold at SS and FF.
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer of its own domain. Only the
-registers that drive a handshake output (``hit_ready``, ``isect_valid``, ``l1_req_valid``, ``l1_rsp_ready`` and
-``reg_ack``) take the asynchronous assertion, so no port accepts a transfer once its reset pin is low. Every other
-register resets synchronously from the synchronized reset. This keeps them on plain scan flops, since no ASAP7
-scan flop has a reset pin. The scan script puts a mux ahead of the few asynchronous flops. In ``test_mode`` the
-synchronizers are bypassed, so the tester controls reset.
+Each reset is synchronized to its own clock by two flops, on assertion as well as on release, so that the whole
+domain, its handshake outputs (``hit_ready``, ``isect_valid``, ``l1_req_valid``, ``l1_rsp_ready`` and ``reg_ack``)
+included, enters and leaves reset at a clock edge. Traversal and the intersection unit keep running while we are
+reset, and an output that fell between two of their clock edges could be seen high by some of their flops and low
+by others. No port accepts a transfer while the logic behind it is in reset, because the port's ready or valid
+register enters reset at the same edge. Registers reset synchronously from the synchronized reset, which keeps
+them on plain scan flops, since no ASAP7 scan flop has a reset pin. The synchronizer flops themselves clear
+asynchronously only in ``test_mode``, where the synchronizers are bypassed so that the tester controls reset. In
+shift mode the tester holds both resets inactive.
 
 Units
 -----
@@ -114,8 +117,9 @@ Cached hit pipeline
 -------------------
 
 A cached hit leaves as a row beat within 18 cycles of its acceptance, so that the intersection unit can schedule
-around that figure. The pipeline below takes 14, which leaves four cycles for wire stages that placement may ask
-for.
+around that figure. The first plan took 14 cycles and left four for wire stages. Placement asked for three of them:
+one in the footprint multiplier, a probe register ahead of the tag lookup, and a register on the row bus as it
+arrives in the east column. The pipeline now takes 17 cycles, which the testbench measures.
 
 .. list-table::
    :header-rows: 1
@@ -126,39 +130,50 @@ for.
    * - 1
      - skid register at the port
      - ``kl_hit_port``
-   * - 2 to 5
-     - width + spread x distance, multiply then add, each rounded
+   * - 2 to 4
+     - spread x distance, carry-save multiply in three stages
      - ``kl_footprint``
-   * - 6
-     - compare with edge length x 2^-d for d = 0 to 5, add bias, clamp
+   * - 5 and 6
+     - + width, both significands aligned, then add and round
      - ``kl_footprint``
    * - 7
+     - compare with edge length x 2^-d, add bias, clamp, pick the row
+     - ``kl_footprint``
+   * - 8
      - edge agreement: matched level read, minimum, write-back with bypass
      - ``kl_edge_agree``
-   * - 8
-     - tag compare on 32 slots, row and word address
-     - ``kl_tags``
    * - 9
-     - address to the banks
-     - ``kl_cache``
+     - probe register: the hit and its 32 key compares
+     - ``kl_tags``
    * - 10
-     - SRAM read
-     - ``kl_cache``
+     - lookup, slot state, row and word address
+     - ``kl_tags``
    * - 11
-     - read capture beside the bank
+     - first word and read enables to the banks
      - ``kl_cache``
    * - 12
-     - row bus to the east column
-     - ``kl_packer``
+     - bank addresses, SRAM read
+     - ``kl_cache``
    * - 13
+     - read capture beside the bank
+     - ``kl_cache``
+   * - 14
+     - row bus to the east column, registered as read
+     - ``kl_packer``
+   * - 15
+     - rotation by the first bank
+     - ``kl_packer``
+   * - 16
      - alignment by 11-bit value, header
      - ``kl_packer``
-   * - 14
+   * - 17
      - output register
      - ``kl_packer``
 
-The row index from v is computed beside cycles 2 to 6. Edge agreement closes in one cycle because the next hit may
-be a neighbor.
+The row index is computed from u, v and the depth for every depth beside cycles 3 and 4, and the depth picks one in cycle 7. A strip between two rows of the lattice
+holds upright microtriangles, whose base lies on the lower row, and inverted ones, whose base lies on the upper
+row, so v alone cannot pick the row. The fractional parts of u and v scaled by 2^d tell the two apart. Edge
+agreement closes in one cycle because the next hit may be a neighbor.
 
 Cache
 -----
@@ -204,20 +219,24 @@ vertex units, so they must be busy 92% of the time.
 Freeze
 ------
 
-``isect_ready`` drives the load enables of the output register and its one-entry skid directly, since the output must
-know at each edge whether its beat was taken. With 285 ps outside, about 400 ps are left for that local logic. The
-freeze register is set from the skid's next state, so it is high in the cycle after a beat enters the skid, and in
-that cycle every ``clk`` register of the pipeline and every SRAM enable holds. One output beat plus one skid entry
-then cover every phase of ``isect_ready``. The L1 request register follows ``l1_req_ready`` the same way.
+``isect_ready`` reaches only the clock gates of the output register, ``isect_valid`` and the count of a two-entry
+skid, since the output must know at each edge whether its beat was taken. With 285 ps outside, about 400 ps are left
+for that local logic. The freeze register is set from registered state only, the skid count and whether a beat
+enters the skid (``skid_count[1] | (skid_count[0] & push)``), so ``isect_ready`` never has to cross the die within
+its own cycle. The pipeline therefore holds from the second edge after ``isect_ready`` falls, one edge later than
+the first plan, and the second skid entry takes the beat of that extra cycle. The output register plus two skid
+entries cover every phase of ``isect_ready``, and one beat a cycle still leaves while it stays high. The L1 request
+register follows ``l1_req_ready`` with a load that waits until it is empty.
 
 The handshake registers at the ports (the hit and L1 return skids, the L1 request register, the output register and
 its skid), the pass-through and the register port are outside the freeze. Freeze reaches the logic through clock-gate
-enables, from eight copies of the freeze register at the east edge, one for each region, kept apart in synthesis.
+enables, from eight copies of the freeze register, one for each region, kept apart in synthesis and placed near
+the registers they hold. They have no reset, because the freeze condition is 0 from the second edge of a reset.
 
-From the east edge to the west column is about 270 um, and that path is the block's reach risk. Of the 709 ps period,
-21 ps of uncertainty, about 35 ps of derate, the scan flop's clock to output (about 97 ps at SS), the clock gate's
-enable setup (about 64 ps) and the gate's earlier clock (about 60 ps) leave about 430 ps for wire and a four-level
-buffer tree, against about 335 ps needed.
+From the east edge to the west column is about 270 um, and that path, from the skid count to the far freeze copies,
+is the block's reach risk. It has a whole cycle to itself, and each copy then drives only its own region's clock
+gates. The first plan had the same distance between the copies and the enables, where about 430 ps of the period
+were left for wire and a four-level buffer tree against about 335 ps needed.
 
 Register port and clock crossing
 --------------------------------

@@ -362,8 +362,9 @@ module kalimba_lod
   logic [INDEX_WIDTH-1:0]  row_subtri;
   logic [DEPTH_WIDTH-1:0]  row_depth;
   logic [ROW_WIDTH-1:0]    row_row;
-  logic [2:0]              row_first_bank;
-  logic [3:0]              row_offset;
+  logic [7:0]              row_first_bank;
+  logic [WORD_VALUES-1:0]  row_first_value;
+  logic [ROW_VALUES-1:0]   row_keep;
 
   kl_cache u_cache (
       .clk            (clk),
@@ -397,25 +398,28 @@ module kalimba_lod
       .row_depth      (row_depth),
       .row_row        (row_row),
       .row_first_bank (row_first_bank),
-      .row_offset     (row_offset)
+      .row_first_value(row_first_value),
+      .row_keep       (row_keep)
   );
 
   // Packer and freeze
   kl_packer u_packer (
-      .clk           (clk),
-      .rst_n         (rst_sync_n),
-      .row_valid     (row_valid),
-      .row_words     (row_words),
-      .row_tag       (row_tag),
-      .row_subtri    (row_subtri),
-      .row_depth     (row_depth),
-      .row_row       (row_row),
-      .row_first_bank(row_first_bank),
-      .row_offset    (row_offset),
-      .freeze        (freeze),
-      .isect_valid   (isect_valid),
-      .isect_ready   (isect_ready),
-      .isect_data    (isect_data)
+      .clk            (clk),
+      .rst_n          (rst_sync_n),
+      .scan_en        (scan_en),
+      .row_valid      (row_valid),
+      .row_words      (row_words),
+      .row_tag        (row_tag),
+      .row_subtri     (row_subtri),
+      .row_depth      (row_depth),
+      .row_row        (row_row),
+      .row_first_bank (row_first_bank),
+      .row_first_value(row_first_value),
+      .row_keep       (row_keep),
+      .freeze         (freeze),
+      .isect_valid    (isect_valid),
+      .isect_ready    (isect_ready),
+      .isect_data     (isect_data)
   );
 
 endmodule

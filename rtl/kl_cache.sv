@@ -47,11 +47,20 @@ module kl_cache
     output logic [INDEX_WIDTH-1:0]    row_subtri,
     output logic [DEPTH_WIDTH-1:0]    row_depth,
     output logic [ROW_WIDTH-1:0]      row_row,
-    output logic [2:0]                row_first_bank,
-    output logic [3:0]                row_offset
+    output logic [7:0]                row_first_bank,
+    output logic [WORD_VALUES-1:0]    row_first_value,
+    output logic [ROW_VALUES-1:0]     row_keep
 );
 
   localparam int SIDE_WIDTH = TAG_WIDTH + INDEX_WIDTH + DEPTH_WIDTH + ROW_WIDTH + 3 + 4;
+  localparam int ISSUED_WIDTH = TAG_WIDTH + INDEX_WIDTH + DEPTH_WIDTH + ROW_WIDTH + 8 + WORD_VALUES + ROW_VALUES;
+
+  // Local reset, a cycle behind the block's, so that the reset net reaches a single flop here
+  (* keep *) logic           local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
 
   // First word, first value in it and word count of each row
   function automatic logic [12:0] row_layout(logic [ROW_WIDTH-1:0] row);
@@ -101,7 +110,6 @@ module kl_cache
   logic [3:0]                first_offset;
   logic [2:0]                word_count;
   logic [7:0]                bank_read_next;
-  logic [7:0]                bank_addr_next [8];
   logic                      advance;
 
   assign layout = row_layout(lookup_row);
@@ -114,20 +122,20 @@ module kl_cache
       logic [2:0] position;
       position = 3'(b) - first_word[2:0];
       bank_read_next[b] = position < word_count;
-      bank_addr_next[b] = {lookup_slot, first_word[5:3] + 3'(3'(b) < first_word[2:0])};
     end
   end
 
   logic                      s9_valid;
   logic [7:0]                s9_read;
-  logic [7:0]                s9_addr [8];
+  logic [5:0]                s9_first_word;
   logic [SLOT_WIDTH-1:0]     s9_slot;
+  logic [7:0]                s9_addr [8];
   logic [SIDE_WIDTH-1:0]     s9_side;
 
   assign advance = !freeze_low && !read_hold;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       s9_valid <= 1'b0;
     end else if (advance) begin
       s9_valid <= lookup_valid;
@@ -137,9 +145,17 @@ module kl_cache
   always_ff @(posedge clk) begin
     if (advance && lookup_valid) begin
       s9_read <= bank_read_next;
-      s9_addr <= bank_addr_next;
+      s9_first_word <= first_word;
       s9_slot <= lookup_slot;
       s9_side <= {lookup_tag, lookup_subtri, lookup_depth, lookup_row, first_word[2:0], first_offset};
+    end
+  end
+
+  // Bank addresses of the row, formed in the read cycle from the registered first word, so that the tag
+  // stage's row reaches stage 9 through the layout table alone
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      s9_addr[b] = {s9_slot, s9_first_word[5:3] + 3'(3'(b) < s9_first_word[2:0])};
     end
   end
 
@@ -173,7 +189,7 @@ module kl_cache
   assign next_line = (8'd1 << cw_split) - 8'd1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       written <= '0;
       lost <= 1'b0;
       read_hold <= 1'b0;
@@ -200,10 +216,26 @@ module kl_cache
   // Stage 10: the read in the banks; outside the freeze like the captures it feeds
   logic                      read_issued;
   logic [7:0]                issued_read;
-  logic [SIDE_WIDTH-1:0]     issued_side;
+  logic [ISSUED_WIDTH-1:0]   issued_side;
+  logic [ISSUED_WIDTH-1:0]   issued_next;
+
+  // The packer's selects are decoded here, a long way ahead of the row bus: the first bank and the first value
+  // one-hot, and the values to keep (row r holds r + 1 values)
+  always_comb begin
+    logic [ROW_WIDTH-1:0]   row;
+    logic [2:0]             first_bank;
+    logic [3:0]             first_value;
+    logic [ROW_VALUES-1:0]  keep;
+    {row, first_bank, first_value} = s9_side[ROW_WIDTH+6:0];
+    keep[0] = 1'b1;
+    for (int i = 1; i < ROW_VALUES; i++) begin
+      keep[i] = ROW_WIDTH'(i) <= row;
+    end
+    issued_next = {s9_side[SIDE_WIDTH-1:7], 8'd1 << first_bank, WORD_VALUES'(1) << first_value, keep};
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       read_issued <= 1'b0;
     end else begin
       read_issued <= read_fire;
@@ -213,54 +245,83 @@ module kl_cache
   always_ff @(posedge clk) begin
     if (read_fire) begin
       issued_read <= s9_read;
-      issued_side <= s9_side;
+      issued_side <= issued_next;
     end
   end
 
-  // Stage 11: read capture, two entries
+  // Stage 11: read capture of two entries, the head and the tail. The row bus reads the head straight from its
+  // flops. A pop moves the tail into the head, and a returning read goes to the head when that is empty or
+  // being emptied, else to the tail.
   logic [1:0]                capture_count;
-  logic                      capture_write;
-  logic                      capture_read;
-  logic [SIDE_WIDTH-1:0]     capture_side [2];
   logic                      row_pop;
+  logic                      head_from_tail;
+  logic                      head_load;
+  logic                      tail_load;
+  logic [ISSUED_WIDTH-1:0]   head_side;
+  logic [ISSUED_WIDTH-1:0]   tail_side;
 
   assign row_valid = capture_count != '0;
   assign row_pop = row_valid && !freeze_high;
+  assign head_from_tail = capture_count == 2'd2;
+  assign head_load = capture_count == 2'd0 || (capture_count == 2'd1 && row_pop);
+  assign tail_load = (capture_count == 2'd1 && !row_pop) || (capture_count == 2'd2 && row_pop);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       capture_count <= '0;
-      capture_write <= 1'b0;
-      capture_read <= 1'b0;
     end else begin
       capture_count <= capture_count + 2'(read_issued) - 2'(row_pop);
-      capture_write <= capture_write ^ read_issued;
-      capture_read <= capture_read ^ row_pop;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_issued) begin
-      capture_side[capture_write] <= issued_side;
+    if (head_from_tail && row_pop) begin
+      head_side <= tail_side;
+    end else if (read_issued && head_load) begin
+      head_side <= issued_side;
+    end
+    if (read_issued && tail_load) begin
+      tail_side <= issued_side;
     end
   end
 
-  assign {row_tag, row_subtri, row_depth, row_row, row_first_bank, row_offset} = capture_side[capture_read];
+  assign {row_tag, row_subtri, row_depth, row_row, row_first_bank, row_first_value, row_keep} = head_side;
 
-  // Banks
+  // Banks, each with eight copies of the full-capture flag, which selects the head's input beside the bank
+  logic                      two_held_next;
+
+  assign two_held_next = capture_count + 2'(read_issued) - 2'(row_pop) == 2'd2;
+
   for (genvar b = 0; b < 8; b++) begin : g_bank
+    logic [7:0] two_held;
+
+    for (genvar copy = 0; copy < 8; copy++) begin : g_copy
+      (* keep *) logic held;
+
+      always_ff @(posedge clk) begin
+        if (!local_rst_n) begin
+          held <= 1'b0;
+        end else begin
+          held <= two_held_next;
+        end
+      end
+
+      assign two_held[copy] = held;
+    end
+
     kl_cache_bank u_bank (
-        .clk          (clk),
-        .freeze       (bank_freeze[b]),
-        .read_request (read_wants[b]),
-        .read_addr    (s9_addr[b]),
-        .write_request(write_wants[b]),
-        .write_addr   ({cw_slot, cw_line + 3'(next_line[b])}),
-        .write_data   (cw_data[WORD_WIDTH*b+:WORD_WIDTH]),
-        .capture_load (read_issued && issued_read[b]),
-        .capture_entry(capture_write),
-        .head_entry   (capture_read),
-        .head_data    (row_words[WORD_WIDTH*b+:WORD_WIDTH])
+        .clk           (clk),
+        .freeze        (bank_freeze[b]),
+        .read_request  (read_wants[b]),
+        .read_addr     (s9_addr[b]),
+        .write_request (write_wants[b]),
+        .write_addr    ({cw_slot, cw_line + 3'(next_line[b])}),
+        .write_data    (cw_data[WORD_WIDTH*b+:WORD_WIDTH]),
+        .head_from_tail(two_held),
+        .head_shift    (two_held[0] && row_pop),
+        .head_load     (read_issued && issued_read[b] && head_load),
+        .tail_load     (read_issued && issued_read[b] && tail_load),
+        .head_data     (row_words[WORD_WIDTH*b+:WORD_WIDTH])
     );
   end
 

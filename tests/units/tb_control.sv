@@ -84,8 +84,9 @@ module tb_control
   logic [INDEX_WIDTH-1:0] row_subtri;
   logic [DEPTH_WIDTH-1:0] row_depth;
   logic [ROW_WIDTH-1:0]   row_row;
-  logic [2:0]             row_first_bank;
-  logic [3:0]             row_offset;
+  logic [7:0]             row_first_bank;
+  logic [WORD_VALUES-1:0] row_first_value;
+  logic [ROW_VALUES-1:0]  row_keep;
 
   kl_tags u_tags (
       .clk           (clk),
@@ -199,12 +200,14 @@ module tb_control
       .row_depth     (row_depth),
       .row_row       (row_row),
       .row_first_bank(row_first_bank),
-      .row_offset    (row_offset)
+      .row_first_value(row_first_value),
+      .row_keep      (row_keep)
   );
 
   kl_packer u_packer (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (1'b0),
       .row_valid     (row_valid),
       .row_words     (row_words),
       .row_tag       (row_tag),
@@ -212,7 +215,8 @@ module tb_control
       .row_depth     (row_depth),
       .row_row       (row_row),
       .row_first_bank(row_first_bank),
-      .row_offset    (row_offset),
+      .row_first_value(row_first_value),
+      .row_keep      (row_keep),
       .freeze        (freeze),
       .isect_valid   (isect_valid),
       .isect_ready   (isect_ready),
