@@ -66,7 +66,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -78,7 +78,9 @@
       "+test=freeze",
       "+test=passthrough",
       "+test=edges",
-      "+test=depths"
+      "+test=depths",
+      "+test=directed",
+      "+test=protocol"
     ]
   },
   "spec": "doc/interface.rst",

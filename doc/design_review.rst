@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by three reviewers who had no part in it and were given only the
 requirements and the plan. Each worked concrete cases through it, one looking at ordinary operation, one at limits
 and mode changes, and one at budgets. The table keeps every fault they could show, with the fix now in the plan
-(:doc:`plan`) and what covers it. A case found by two reviewers is one row.
+(:doc:`plan`) and what covers it. A case found by two reviewers is one row. DR-12 to DR-16 came from a second
+reading of the plan against the requirements, after the RTL existed.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +27,8 @@ and mode changes, and one at budgets. The table keeps every fault they could sho
      - Rows P then Q with ``isect_ready`` high then low. An output register that sees ready one cycle late loads Q
        over an untaken P or sends P twice.
      - high
-     - ``isect_ready`` drives the output register and a one-entry skid directly. The freeze register is set from
-       the skid's next state.
+     - ``isect_ready`` drives the output register and the skid directly. The freeze register is set from the
+       skid's count, and a second skid entry takes the beat of the cycle that this adds.
      - bench ``stalls`` and ``freeze``
    * - DR-3
      - A request is on the L1 pins when the freeze starts and ``l1_req_ready`` stays high for ten frozen edges. The
@@ -84,6 +85,43 @@ and mode changes, and one at budgets. The table keeps every fault they could sho
      - medium
      - Band heights follow from the units' areas, and the residual buffers sit in the staging row's pin channels.
      - floorplan check, placement utilization map
+   * - DR-12
+     - Depth 1, hits at (u, v) = (0.1, 0.33) and (0.33, 0.33). The first lies in an upright corner microtriangle
+       with its base on row 2, the second in the inverted centre one with its base on row 1. A row chosen from v
+       and the depth returns row 2 for both.
+     - high
+     - The row comes from u, v and the depth. When the fractional parts of u and v scaled by 2^d add up to more
+       than one, the microtriangle is inverted and its base is the strip's upper row.
+     - bench ``directed`` (P and Q, upright and inverted pairs at depth 5, the boundary), model tests, every case
+   * - DR-13
+     - Slot 5 fills for subtriangle T with one hit waiting, and software invalidates. If the slot stays filling it
+       later turns valid with old data. If it turns invalid it can be reallocated while the old fill still runs.
+     - high
+     - A filling slot is marked to drop at invalidation, matches no new hit, is never a victim while filling or
+       locked, and turns invalid once its fill has served the waiting hits. Its L1 id is not reused before that.
+     - bench ``directed`` (invalidation during a held fill, block changed after the acknowledge)
+   * - DR-14
+     - ``rst_n`` falls between two ``clk`` edges and clears ``hit_ready`` at once, while traversal keeps running.
+       Some of its flops see ready high and others low.
+     - high
+     - Reset is synchronized on assertion as well as release, so handshake outputs change only at a ``clk`` edge,
+       together with the logic behind them.
+     - bench ``resets`` (``rst_n`` edges at random points within a cycle, outputs checked between edges)
+   * - DR-15
+     - Each level carries a residual bias, but the vertex formula of the plan used only ``residual << shift``.
+       Prediction 100, residual 3, shift 2 and bias 1 give 112, 116 or 113 depending on where the bias is added.
+     - medium
+     - The specification states ``((p0 + p1 + 1) >> 1) + ((residual + bias) << shift)`` modulo 2^11, residual
+       unsigned and bias sign-extended from 8 bits. The lanes, the pre-decoder and the model follow it.
+     - decoder unit tests (116, and negative biases at shift 7), bench ``directed``
+   * - DR-16
+     - A freeze holds an invalidation on the ``clk`` side. ``cfg_rst_n`` alone pulses, and the host writes a new
+       bias. When the freeze ends, the invalidation's acknowledge is taken for the bias write, which never
+       happened.
+     - medium
+     - The ``clk`` side keeps a pending invalidation but forgets its acknowledge once the synchronized request
+       falls, and performs the next request as a new access after the invalidation.
+     - bench ``directed`` (``cfg_rst_n`` during a held invalidation)
 
 The reviewers also corrected the reach budget of the freeze wires. Counting the scan flop's clock to output, the
 clock gate's enable setup and the gate's earlier clock, about 430 ps are left against about 335 ps needed. The placed

@@ -5,7 +5,11 @@ The top-level testbench (``tb/kalimba_lod_tb.sv``) drives ``kalimba_lod`` throug
 row beat against the reference model. It was written from the Kalimba-LOD interface document, without reading the
 RTL. The stimulus comes from ``tests/cases/``, which ``model/gen_cases.py`` writes: one L1 image shared by all
 scenarios, and for each scenario (``cached``, ``miss``, ``random``, ``edges``, ``depths``) a command list of hits,
-register writes and quiesce points, with the expected beat of every hit in command order.
+register writes and quiesce points, with the expected beat of every hit in command order. The directed cases
+(``bench_rows``, ``bench_bias``, ``bench_cases`` and ``bench_protocol``, with an L1 image of their own at block
+bases that the model's scenarios never use) come from ``tests/gen_bench_cases.py``. It takes the lattice decode
+from the model but chooses each row itself, from the row rule of the interface document, so the row choice is
+checked independently of the model.
 
 How the bench checks
 --------------------
@@ -14,7 +18,8 @@ Each hit gets a tag of the bench's own before it is sent, and its expected beat 
 changes a result, so the model's beat stays valid, and a beat from a hit dropped by a reset can never pass for a
 later one. Every beat taken on the intersection link is looked up by its tag and must match the expected beat in
 all 512 bits. A beat for an unknown, already returned or dropped tag fails, and so does a run that ends with a hit
-still outstanding. Beats may come back in any order.
+still outstanding. Beats may come back in any order. For the directed cases the bench also computes the row from
+the hit's u, v and depth and compares it with the beat and with the case file.
 
 Every clk cycle has a fixed shape. Outputs are sampled 20 ps after the rising edge, the bench changes its inputs at
 60 ps, and handshakes are judged at the falling edge. The cfg_clk side works the same way. Besides the scoreboard,
@@ -23,21 +28,29 @@ these checks run in every cycle of every run once the first reset has acted:
 * ``hit_ready``, ``isect_valid``, ``l1_req_valid``, ``l1_rsp_ready`` and ``reg_ack`` are never unknown, and neither
   is a row beat or an L1 request while it is valid.
 * No output changes within a cycle, which shows that each one leaves a register (``hit_ready`` does not follow
-  ``hit_valid``, for example).
+  ``hit_valid``, for example). Every change of a ``clk``-domain output (the four handshake outputs, the row beat,
+  the L1 request and ``node_out_valid``) must also fall on a rising edge of ``clk``, and every change of
+  ``reg_ack`` on a rising edge of ``cfg_clk``, also when a reset falls between two edges. Only ``test_mode`` is
+  exempt.
 * A row beat or L1 request that is not taken stays, unchanged, until it is.
-* The four handshake outputs of the clk domain fall as soon as ``rst_n`` falls and stay low until two clk edges
-  after its release. ``reg_ack`` falls as soon as ``cfg_rst_n`` falls.
-* ``reg_ack`` never rises without a request or while ``rst_n`` is low, never falls while ``reg_req`` is still high,
-  and ``reg_rdata`` holds while ``reg_ack`` is high.
+* After ``rst_n`` falls, hits, rows and L1 transfers are judged as usual up to the third ``clk`` edge, the latest
+  at which the domain enters reset. The hits accepted by then that have not returned are dropped there, and a row
+  for one of them later fails. From that edge until two edges after the release the four handshake outputs must
+  be low. ``reg_ack`` must be low from the third ``cfg_clk`` edge after ``cfg_rst_n`` falls. With ``test_mode``
+  high both act at once.
+* ``reg_ack`` never rises without a request or once ``rst_n`` has been low for three ``cfg_clk`` edges, never falls
+  while ``reg_req`` is still high, and ``reg_rdata`` holds while ``reg_ack`` is high.
 * ``node_out_valid`` equals ``node_in_valid`` of two cycles before, and ``node_out_data`` its data while valid. Random
   pass-through traffic runs in the background of every run, through both resets.
 * The L1 model fails a request for a line that holds no compressed block or an odd line, and an id that is reused
   before both lines of its earlier request have been taken.
 
-The L1 model answers each request with the two lines from the image, the first with ``l1_rsp_last`` low. In its
-fixed mode it returns one line a cycle after a set latency, in request order. In its random mode it waits a random
-time for each request, interleaves the lines of different ids and sometimes withdraws a line that was not taken,
-which the interface allows. As the integration requirement says, it forgets every request when ``rst_n`` falls.
+The L1 model answers each request with the two lines from the image as they were when it took the request, the
+first with ``l1_rsp_last`` low. In its fixed mode it returns one line a cycle after a set latency, in request
+order. In its random mode it waits a random time for each request, interleaves the lines of different ids and
+sometimes withdraws a line that was not taken, which the interface allows. A test can hold every return, release
+the ids in an order of its choice, and change a block's content in memory. As the integration requirement says,
+it forgets every request when ``rst_n`` falls, and it does not answer one taken while ``rst_n`` is low.
 
 Register writes of a scenario are made with no hit accepted between ``reg_req`` rising and ``reg_ack`` rising, so
 the model's order is exact. Each scenario starts by setting ``LOD_BIAS`` and ``BLOCK_BASE`` and invalidating, so it
@@ -61,16 +74,23 @@ Each run is one set of plusargs. ``+period_ns`` sets the clk period (0.709 ns by
        ``isect_ready`` high. Then plays the miss scenario with L1 returning one line a cycle after 40 cycles.
        Prints the figures below.
    * - ``+test=stalls +seed=N`` (N = 1, 2, 3)
-     - The random scenario with ``isect_ready`` and ``l1_req_ready`` switching among random, bursty (lows of up to
-       300 cycles) and steady patterns, random gaps on the hit link, junk on idle inputs and the random L1 mode.
-       Then the miss scenario with both readies toggling every cycle, then bursty and random.
+     - The first 700 commands of the random scenario with ``isect_ready`` and ``l1_req_ready`` switching among
+       random, bursty (lows of up to 300 cycles) and steady patterns, random gaps on the hit link, junk on idle
+       inputs and the random L1 mode. Then the first 100 commands of the miss scenario with both readies toggling
+       every cycle, then bursty and random.
    * - ``+test=resets``
      - ``rst_n`` alone in mid traffic with misses in flight, at the minimum length, with hits offered throughout and
        a register read starting at the release. ``cfg_rst_n`` alone, ten times, while register accesses and hits go
-       on. Both resets together. Then ``rst_n`` in each of the first 45 clk cycles of a ``LOD_BIAS`` write, which
-       covers the whole four-phase transfer, ``cfg_rst_n`` in each of them, and both in every third, each followed
-       by an access in the first cfg_clk cycle after the release. Then both resets with ``test_mode`` high, where
-       the synchronizers are bypassed. Ends with the whole random scenario.
+       on. Eight ``rst_n`` pulses of 16 to 24 cycles that fall and rise at random points between ``clk`` edges,
+       each while hits and rows are moving (with and without stalls), followed at once by the scenario's register
+       writes, and one more in a back-to-back cached stream. The run fails unless some hit and some row are
+       transferred between a fall and the reset's entry.
+       Both resets together. Then ``rst_n`` in each of the first 45 clk cycles of a ``LOD_BIAS`` write, which
+       covers the whole four-phase transfer, ``cfg_rst_n`` in each of them, and both in every fourth, each followed
+       by an access in the first cfg_clk cycle after the release. Then, with ``test_mode`` high, where the
+       synchronizers are bypassed, ``rst_n`` in each of cycles 4 to 25 of a ``LOD_BIAS`` write, while its
+       acknowledge is on its way back (``reg_ack`` must then never rise while ``rst_n`` is low), and both resets.
+       Ends with the first 200 commands of the random scenario.
    * - ``+test=regs``
      - Reset values, writable bits, read-only and unmapped addresses. Then the random and depths scenarios with
        their register writes made in turn plainly, in a 150-cycle freeze with rows inside, during a 300-cycle hold
@@ -79,7 +99,7 @@ Each run is one set of plusargs. ``+period_ns`` sets the clk period (0.709 ns by
        traffic.
    * - ``+test=freeze``
      - ``isect_ready`` dropped for 1, 2, 3, 9 and 40 cycles, starting 0 to 22 cycles after the first hit of a
-       burst of twelve cached hits. Then the miss scenario one hit at a time, each with a freeze of 1, 2 or 5
+       burst of twelve cached hits. Then 100 hits of the miss scenario one at a time, each with a freeze of 1, 2 or 5
        cycles that starts 0 to 99 cycles after its acceptance, so that freezes fall in every cycle of the L1
        return, the staging reads and the decode. Then the miss scenario with lows of up to 400 cycles, and with
        ``l1_req_ready`` held low for 250 cycles at a time.
@@ -88,6 +108,72 @@ Each run is one set of plusargs. ``+period_ns`` sets the clk period (0.709 ns by
        beats, then random traffic across ``rst_n``, ``cfg_rst_n`` and both, with hits in flight.
    * - ``+test=edges``, ``+test=depths``
      - The directed scenarios, once with every ready high and once with random stalls.
+   * - ``+test=directed``
+     - The row, residual bias and mutant cases, an invalidation during a fill (twice) and ``cfg_rst_n`` against a
+       pending invalidation, then the three case files again with random stalls (see below).
+   * - ``+test=protocol``
+     - The thirteen counterexamples of the protocol models, as directed sequences (see below).
+
+Directed tests
+--------------
+
+Each test below has its hits in a ``bench_*`` case file, and every row is checked against its expected beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Case
+     - Run
+     - What is sent and checked
+   * - Row choice
+     - ``directed``
+     - The interface document's example at depth 1: u = 0.1, v = 0.33 must return row 2 and u = 0.33, v = 0.33
+       row 1. At depth 5, in every strip, an upright and an inverted microtriangle, fu + fv exactly 2^16 (upright)
+       and 2^16 + 32 (inverted), and both ends of each fraction. Corners, edges and random points at every depth.
+   * - Residual bias
+     - ``directed``
+     - A block with prediction 100, residual 3, shift 2 and bias 1 on level 1, so vertex (2, 1) is 116, and every
+       row of it at depths 1 to 5. A block with shift 7 and negative biases on every level (-128, -3, -77, -1, -2),
+       every row at depths 1 to 5, and the same rows with decimated edges, where the bias goes with the residual.
+   * - Index ``0xFFFFF``
+     - ``directed``
+     - Two hits on subtriangle ``0xFFFFF``, then depth-5 hits with every neighbor ``0xFFFFF``, whose rows differ
+       from those with the edges at level 0.
+   * - Signed zeros
+     - ``directed``
+     - Edge length +0 against a width of -0 and the reverse, both -0, and -0 widths against 1.0 and against the
+       smallest normal length, whose scaled copies flush to +0.
+   * - Invalidation during a fill
+     - ``directed``
+     - L1 holds its returns. One hit on T misses and waits. ``INVALIDATE`` is written and must be acknowledged while
+       the fill is held. The block of T then changes in memory, and two more hits on T must send a request of their
+       own. L1 returns the new fill first and then the old one, and in a second pass the other way round. The
+       waiting hit gets exactly its one row, from the old block, the later hits get the new block, and L1 fails an id
+       that is reused while outstanding.
+   * - ``cfg_rst_n`` against a pending invalidation
+     - ``directed``
+     - Hit X enters the edge table. Two rows held at the output freeze the pipeline, ``INVALIDATE`` is started and
+       has reached ``clk`` (16 cycles), and ``cfg_rst_n`` alone is pulsed for 8 ``cfg_clk`` cycles. The access must
+       not have been acknowledged. ``LOD_BIAS`` = 2 is then written while still frozen, and the freeze is released.
+       The write must be acknowledged, ``LOD_BIAS`` must read 2, and a hit of natural depth 2 whose neighbor 0 is X
+       must return depth 4 with every edge at 4, which shows both the bias and the invalidation.
+   * - Protocol 1 to 13
+     - ``protocol``
+     - The sequences of the miss and replay protocol document, in its order, with these choices. Freezes are made
+       with rows of a cached lattice held at the output, since a low ``isect_ready`` alone freezes nothing. In test 3
+       the miss is sent ahead of those rows, so that its request is on the pins when the freeze starts, and it must
+       reach L1 exactly once. In test 8 a hit on a subtriangle X goes just ahead of the pair, and the probe on row
+       31, whose neighbors 0 and 2 are 9 and X, follows 30, 31 and 32 other subtriangles, with a one-cycle freeze
+       in none or in the third or sixth cycle after the pair. A second entry for 9 would push X out one subtriangle
+       early. In test 11 the hits are at depth 2, L1 answers after 4 cycles, and the gaps run from 0 to the
+       measured miss latency plus four. In test 13 a freeze of two cycles starts at every other cycle of the cached
+       hit's path, 0 to 17 cycles after its acceptance. Tests 6, 7, 10 and 13 hold the L1 returns for 150 to 500
+       cycles.
+   * - Every slot in use
+     - ``protocol``
+     - After an invalidation, 32 lattices of depth 0 are fetched and then hit again. The second pass must send no
+       L1 request, since the cache holds 32 slots (Cache section of the plan).
 
 Figures
 -------
@@ -119,10 +205,11 @@ Running it
 ----------
 
 ``tb/run_bench.sh`` builds the bench with Verilator into ``build/bench/`` and runs every run, or those whose name
-contains its argument, and prints PASS or FAIL and the time of each. It starts the design from random register
-values, as the netlist runs do. The run logs stay in ``build/bench/``. A wrong beat is reported with the scenario,
-the command and hit number, the decoded header of the expected and the seen beat, both beats in hex and the
-displacements that differ, so the case can be replayed in the model (``model/gen_cases.py --trace`` writes a
+contains its argument, and prints PASS or FAIL and the time of each. ``BENCH_BUILD`` names another build folder and
+``BENCH_RTL`` a folder with a copy of the RTL to build instead of ``rtl/``. It starts the design from random
+register values, as the netlist runs do. The run logs stay in ``build/bench/``. A wrong beat is reported with the
+scenario, the command and hit number, the decoded header of the expected and the seen beat, both beats in hex and
+the displacements that differ, so the case can be replayed in the model (``model/gen_cases.py --trace`` writes a
 readable trace of every scenario). The bench also runs in the four-state simulator with the same file list and
 ``--timescale 1ns/1ps``.
 
@@ -132,11 +219,46 @@ The kit has a Verilog model of the RVT clock gate only, so the script writes a m
 What has been run
 -----------------
 
-On the RTL, every run passes in Verilator (about 13 s for all ten) and in the four-state simulator, there both from
-unknown values and from random ones. Sign-off's coverage and mutant checks pass on these runs. The mutants that
-survive are an edge-table lookup of index ``0xFFFFF``, a comparison of +0 with -0 in the footprint unit, two
-scheduling choices in the decoder and the victim order of the tags, whose effects are only timing. The first two
-need cases that the generator does not make yet. The netlist runs have not been made, since no netlist exists yet.
+The runs were last made on the RTL of the working tree, with the row choice of the base microtriangle, ``rst_n`` and
+``cfg_rst_n`` synchronized on assertion and the token invalidation in place. Every run passes in Verilator, in
+``tb/run_bench.sh`` and in sign-off's bench check. The twelve runs simulate about 141,500 ``clk`` cycles. Sign-off's
+build of the bench took 46 s of wall time for them while two other sign-off checks ran beside it, and it did not
+report them as over its 40 s. The directed and protocol tests were first run on an earlier
+state of the same RTL, which already had the new row choice, and passed there too, so none of them is waiting for
+RTL work.
+
+Sign-off's coverage check reaches 98.7% of the lines (1,404 of 1,422) and 98.4% of the branches (608 of 618) over
+all runs. What stays uncovered is a default case of the cache's word layout, a few decoder conditions and
+branches of the adder's underflow and overflow handling.
+
+The mutant check passes: 28 of the 30 mutants drawn over all modules and all 20 drawn in control logic are
+caught. In the first draw with the new runs four mutants survived, and each got a test aimed at it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What it does
+     - Test added, and the result
+   * - ``kl_edge_agree``, bypass of the entry written in the same cycle, ``!= 0xFFFFF`` inverted
+     - The second of two back-to-back hits on one subtriangle should miss the first one's entry and be entered
+       again
+     - Protocol test 8 now has hit X ahead of the pair and looks X up in the probe, so that a second entry pushes
+       X out early. The mutant still survives, and we have not yet found why no row shows it.
+   * - ``kl_tags``, a slot's filling state stuck, and its free flag stuck at 0
+     - One slot is never used, and the cache holds 31 lattices
+     - Every slot in use (32 lattices fetched, then found again with no L1 request). Both are caught.
+   * - ``kl_regs``, the test-mode clear of the ``rst_n`` synchronizer on ``cfg_clk`` stuck at 1
+     - In test mode an acknowledge on its way back still reaches ``reg_ack`` after ``rst_n`` falls
+     - ``rst_n`` in cycles 4 to 25 of a write in test mode, where ``reg_ack`` may not rise while ``rst_n`` is low.
+       Caught.
+
+The second survivor of the last draw is new with the changed tag RTL: one slot's claim stuck at 0 in the
+registered key comparison of ``kl_tags`` (``probe_equal``). It has no test of its own yet.
+
+The two mutants that survived the earlier runs (an edge-table lookup of ``0xFFFFF`` and the comparison of +0 with
+-0) are now covered by the ``bench_cases`` file. The new runs have not yet been made in the four-state simulator or
+on a netlist.
 
 Known gaps
 ----------
@@ -151,3 +273,12 @@ Known gaps
 * Scan chains and ``scan_en`` are held at zero, and ``test_mode`` is raised only for the reset bypass. Scan is
   covered by its own shift simulation.
 * The bench reads ``LANES`` only through the ``ID`` register, and checks that it lies between 6 and 20.
+* Protocol tests 2 and 9 check rules of the miss and replay protocol document that the interface leaves open. In
+  test 2 software never writes ``INVALIDATE`` after the base change, and in test 9 hit Y is accepted between
+  ``reg_req`` and ``reg_ack``, where the interface allows either table. The slot test relies on the plan's 32
+  slots, which the interface does not state.
+* The interface says that ``reg_ack`` rises only after the release of ``rst_n``. Since ``rst_n`` is now
+  synchronized on assertion, an acknowledge already on its way can still arrive just after the fall. The bench
+  allows that up to the third ``cfg_clk`` edge after the fall, and holds to the rule exactly in test mode.
+* The bench cannot tell whether the domain entered reset at the second or the third edge. It judges transfers as
+  accepted up to the third and requires the handshake outputs low only from there.

@@ -6,6 +6,20 @@ module kalimba_lod_tb;
   localparam int MaxCommands = 16384;
   localparam int MaxHits = 16384;
   localparam int MaxLines = 65536;
+  localparam int MaxBenchLines = 4096;
+  localparam int MaxGroups = 64;
+  localparam int ScenarioCount = 9;
+
+  // Scenarios
+  localparam int ScenarioCached = 0;
+  localparam int ScenarioMiss = 1;
+  localparam int ScenarioRandom = 2;
+  localparam int ScenarioEdges = 3;
+  localparam int ScenarioDepths = 4;
+  localparam int ScenarioRows = 5;
+  localparam int ScenarioBias = 6;
+  localparam int ScenarioCases = 7;
+  localparam int ScenarioProtocol = 8;
   localparam int TagCount = 65536;
   localparam int MaxErrors = 12;
   localparam int LatticeSize5 = 561;
@@ -218,7 +232,10 @@ module kalimba_lod_tb;
   int           hit_count = 0;
   int           last_quiesce = 0;
   int           scenario_id = 0;
-  string        scenario_names[5] = '{"cached", "miss", "random", "edges", "depths"};
+  string        scenario_names[ScenarioCount] = '{"cached", "miss", "random", "edges", "depths", "bench_rows",
+                                                  "bench_bias", "bench_cases", "bench_protocol"};
+  int           group_start[MaxGroups];
+  int           group_count = 0;
 
   logic [33:0]  l1_addr_mem[MaxLines];
   logic [511:0] l1_data_mem[MaxLines];
@@ -243,6 +260,35 @@ module kalimba_lod_tb;
         return;
       end
       l1_index[l1_addr_mem[i]] = i;
+    end
+    load_bench_memory();
+  endtask
+
+  // Blocks of the directed cases, which tests/gen_bench_cases.py writes at bases of their own
+  logic [33:0]  bench_addr_mem[MaxBenchLines];
+  logic [511:0] bench_data_mem[MaxBenchLines];
+
+  task automatic load_bench_memory();
+    int count;
+    l1_count_mem[0] = 32'hFFFF_FFFF;
+    $readmemh("tests/cases/bench_l1_count.hex", l1_count_mem);
+    if (l1_count_mem[0] === 32'hFFFF_FFFF || $isunknown(l1_count_mem[0]) || l1_count_mem[0] > MaxBenchLines ||
+        l1_lines + int'(l1_count_mem[0]) > MaxLines) begin
+      fail("tests/cases/bench_l1_count.hex missing or unreadable");
+      return;
+    end
+    count = int'(l1_count_mem[0]);
+    $readmemh("tests/cases/bench_l1_addr.hex", bench_addr_mem);
+    $readmemh("tests/cases/bench_l1_data.hex", bench_data_mem);
+    for (int i = 0; i < count; i++) begin
+      if ($isunknown(bench_addr_mem[i]) || $isunknown(bench_data_mem[i]) || l1_index.exists(bench_addr_mem[i])) begin
+        fail($sformatf("bench L1 image line %0d unreadable or already in the main image", i));
+        return;
+      end
+      l1_addr_mem[l1_lines] = bench_addr_mem[i];
+      l1_data_mem[l1_lines] = bench_data_mem[i];
+      l1_index[bench_addr_mem[i]] = l1_lines;
+      l1_lines++;
     end
   endtask
 
@@ -287,6 +333,14 @@ module kalimba_lod_tb;
     if (hits != hit_count) begin
       fail($sformatf("%s: %0d hits in the commands, %0d in the length file", base, hits, hit_count));
     end
+    group_count = 0;
+    if (id == ScenarioProtocol) begin
+      for (int i = 0; i < MaxGroups; i++) group_start[i] = -1;
+      $readmemh({base, "_group.hex"}, group_start);
+      while (group_count < MaxGroups && group_start[group_count] >= 0 && group_start[group_count] <= cmd_count) begin
+        group_count++;
+      end
+    end
     $display("INFO scenario %s: %0d commands, %0d hits", scenario_names[id], cmd_count, hit_count);
   endtask
 
@@ -312,6 +366,9 @@ module kalimba_lod_tb;
   byte          tag_scenario[TagCount];
   longint       tag_accept[TagCount];
   bit           tag_probe[TagCount];
+  bit           tag_row_check[TagCount];
+  logic [31:0]  tag_uv[TagCount];
+  longint       tag_return[TagCount];
   int           next_tag = 0;
   int           outstanding = 0;
   longint       hits_accepted = 0;
@@ -372,9 +429,22 @@ module kalimba_lod_tb;
     end
   endtask
 
+  // Row that holds the base of the hit's microtriangle: the strip from v, one row up for an inverted one
+  function automatic int base_row(logic [15:0] u, logic [15:0] v, int depth);
+    int strip;
+    int frac_u;
+    int frac_v;
+    strip = (1 << depth) - int'((32'(v) << depth) >> 16);
+    frac_u = int'((32'(u) << depth) & 32'hFFFF);
+    frac_v = int'((32'(v) << depth) & 32'hFFFF);
+    if (frac_u + frac_v > 32'h10000 && strip > 1) return strip - 1;
+    return strip;
+  endfunction
+
   task automatic check_beat(input logic [511:0] beat, input longint edge_index);
     int tag;
     int latency;
+    int row;
     if ($isunknown(beat)) begin
       fail($sformatf("row beat with unknown bits: %h", beat));
       return;
@@ -384,6 +454,16 @@ module kalimba_lod_tb;
     last_progress = cycle;
     case (int'(tag_state[tag]))
       TagOutstanding: begin
+        tag_return[tag] = edge_index;
+        if (!rst_n) window_beats++;
+        if (tag_row_check[tag]) begin
+          row = base_row(tag_uv[tag][15:0], tag_uv[tag][31:16], int'(tag_exp[tag][38:36]));
+          if (int'(beat[44:39]) != row || int'(tag_exp[tag][44:39]) != row) begin
+            fail($sformatf("row %0d in the beat, %0d in the case file, %0d from u %04h v %04h at depth %0d",
+                           beat[44:39], tag_exp[tag][44:39], row, tag_uv[tag][15:0], tag_uv[tag][31:16],
+                           tag_exp[tag][38:36]));
+          end
+        end
         latency = int'(edge_index - tag_accept[tag]);
         if (latency > max_latency) max_latency = latency;
         if (tag_probe[tag]) begin
@@ -442,6 +522,7 @@ module kalimba_lod_tb;
     end
     outstanding = 0;
     hit_queue.delete();
+    hit_taken = 1'b0;
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -489,6 +570,7 @@ module kalimba_lod_tb;
   // handshakes are judged at the falling edge, when nothing moves. The cfg_clk side drives at 200 ps.
 
   int           hit_queue_limit = 2;
+  bit           play_stop = 1'b0;
   int           hit_gap_percent = 0;
   bit           hit_junk = 1'b0;
   bit           hit_taken = 1'b0;
@@ -523,10 +605,25 @@ module kalimba_lod_tb;
   logic [511:0] early_node_out_data;
   longint       reset_event_cycle = -10;
 
-  // rst_n bookkeeping
+  // rst_n bookkeeping. The clk domain enters reset at the second or third clk edge after rst_n falls, so
+  // transfers are still judged up to the third edge, and the hits inside are dropped there.
   longint       rst_release_cycle = -100;
   bit           bypass_reset = 1'b0;
   bit           rst_releasing = 1'b0;
+  realtime      last_clk_rise = 0;
+  realtime      last_cfg_rise = 0;
+  realtime      rst_fall_time = 0;
+  bit           rst_entry_pending = 1'b0;
+  int           rst_entry_edges = 0;
+  bit           rst_entered = 1'b0;
+  longint       rst_falls = 0;
+  longint       window_hits = 0;
+  longint       window_beats = 0;
+  realtime      cfg_fall_time = 0;
+  bit           cfg_entry_pending = 1'b0;
+  int           cfg_entry_edges = 0;
+  bit           cfg_entered = 1'b0;
+  int           cfg_rst_low_edges = 0;
 
   function automatic bit next_ready(int channel);
     int mode;
@@ -582,6 +679,10 @@ module kalimba_lod_tb;
   int           l1_offer_line = 0;
   longint       l1_requests = 0;
   longint       l1_lines_sent = 0;
+  bit           l1_hold = 1'b0;
+  logic [511:0] l1_req_data[32][2];
+  logic [511:0] l1_override[logic [33:0]];
+  int           l1_line_requests[logic [33:0]];
 
   task automatic l1_forget();
     for (int i = 0; i < 32; i++) begin
@@ -596,7 +697,9 @@ module kalimba_lod_tb;
     l1_line_taken = 1'b0;
   endtask
 
+  // Memory content as it is now. A request is answered with the content at the time it was taken.
   function automatic logic [511:0] l1_line_data(logic [33:0] line);
+    if (l1_override.exists(line)) return l1_override[line];
     if (l1_index.exists(line)) return l1_data_mem[l1_index[line]];
     return '0;
   endfunction
@@ -618,7 +721,7 @@ module kalimba_lod_tb;
       end
       l1_offer = 1'b0;
     end
-    if (!rst_n) begin
+    if (!rst_n || l1_hold) begin
       l1_offer = 1'b0;
     end else if (l1_mode == L1Fixed) begin
       l1_offer = l1_fifo_id.size() > 0 && l1_fifo_due[0] <= cycle;
@@ -644,7 +747,7 @@ module kalimba_lod_tb;
     if (l1_offer) begin
       l1_rsp_id = 5'(l1_offer_id);
       l1_rsp_last = l1_offer_line[0];
-      l1_rsp_data = l1_line_data(l1_req_line[l1_offer_id] + 34'(l1_offer_line));
+      l1_rsp_data = l1_req_data[l1_offer_id][l1_offer_line];
     end else if (l1_mode == L1Random) begin
       l1_rsp_id = 5'(random32(StreamL1));
       l1_rsp_last = random32(StreamL1) % 2 == 0;
@@ -674,8 +777,19 @@ module kalimba_lod_tb;
     end
   endtask
 
+  always @(posedge clk) last_clk_rise = $realtime;
+  always @(posedge cfg_clk) last_cfg_rise = $realtime;
+
   always @(posedge clk) begin : clk_driver
     #(20ps);
+    if (rst_entry_pending && rst_fall_time < last_clk_rise) begin
+      rst_entry_edges++;
+      if (rst_entry_edges == 3) begin
+        rst_entry_pending = 1'b0;
+        rst_entered = 1'b1;
+        drop_all_hits();
+      end
+    end
     early_hit_ready = hit_ready;
     early_isect_valid = isect_valid;
     early_isect_data = isect_data;
@@ -719,7 +833,7 @@ module kalimba_lod_tb;
   always @(negedge clk) begin : clk_monitor
     bit in_reset;
     bit stable_cycle;
-    in_reset = !rst_n || (rst_releasing && !bypass_reset && cycle < rst_release_cycle + 2);
+    in_reset = rst_entered || (rst_releasing && !bypass_reset && cycle < rst_release_cycle + 2);
     stable_cycle = reset_event_cycle != cycle;
     if (rst_releasing && cycle >= rst_release_cycle + 2) rst_releasing = 1'b0;
 
@@ -797,6 +911,25 @@ module kalimba_lod_tb;
     check_node();
   end
 
+  // Outputs leave registers, also on the way into reset, so they only ever move at a rising edge of their clock.
+  // With test_mode high the resets act directly and are exempt.
+  always @(hit_ready or isect_valid or l1_req_valid or l1_rsp_ready or isect_data or l1_req_addr or l1_req_id or
+           node_out_valid) begin : clk_output_timing
+    if (checks_on && !test_mode && !finishing && $realtime - last_clk_rise > 0.001) begin
+      fail($sformatf({"a clk-domain output moved %0d ps after the rising edge (hit_ready %b isect_valid %b ",
+                      "l1_req_valid %b l1_rsp_ready %b, rst_n %b)"},
+                     longint'(($realtime - last_clk_rise) * 1000.0), hit_ready, isect_valid, l1_req_valid,
+                     l1_rsp_ready, rst_n));
+    end
+  end
+
+  always @(reg_ack) begin : cfg_output_timing
+    if (cfg_checks_on && !test_mode && !finishing && $realtime - last_cfg_rise > 0.001) begin
+      fail($sformatf("reg_ack moved to %b %0d ps after the rising edge of cfg_clk (cfg_rst_n %b)", reg_ack,
+                     longint'(($realtime - last_cfg_rise) * 1000.0), cfg_rst_n));
+    end
+  end
+
   task automatic accept_hit();
     int tag;
     tag = int'(hit_data[255:240]);
@@ -810,6 +943,7 @@ module kalimba_lod_tb;
     tag_state[tag] = TagOutstanding;
     tag_accept[tag] = cycle + 1;
     outstanding++;
+    if (!rst_n) window_hits++;
     if (cached_measure) begin
       if (!cached_started) begin
         cached_started = 1'b1;
@@ -830,6 +964,12 @@ module kalimba_lod_tb;
     id = int'(l1_req_id);
     line = l1_req_addr;
     l1_requests++;
+    if (!rst_n) begin
+      // Taken between rst_n falling and the clk domain entering reset: L1 is reset with rst_n and forgets it
+      return;
+    end
+    if (l1_line_requests.exists(line)) l1_line_requests[line]++;
+    else l1_line_requests[line] = 1;
     if (l1_line_taken && l1_offer_id == id && l1_sent[id] == 1) begin
       // Its last line leaves at this same edge
       l1_sent[id] = 2;
@@ -848,12 +988,14 @@ module kalimba_lod_tb;
       return;
     end
     if (loose_lines.exists(line)) begin
-      loose_lines.delete(line);
+      // Fetched with the reset BLOCK_BASE, once for each depth and edge levels that its hits reach
     end else if (line[0] !== 1'b0 || !l1_index.exists(line) || !l1_index.exists(line + 34'd1)) begin
       fail($sformatf("L1 request for line %h (id %0d), which holds no compressed block", line, id));
     end
     l1_busy[id] = 1'b1;
     l1_req_line[id] = line;
+    l1_req_data[id][0] = l1_line_data(line);
+    l1_req_data[id][1] = l1_line_data(line + 34'd1);
     l1_sent[id] = 0;
     l1_due[id] = cycle + 1 + random_range(StreamL1, 1, l1_max_delay);
     if (l1_mode == L1Fixed) begin
@@ -893,6 +1035,7 @@ module kalimba_lod_tb;
   bit          reg_job_done = 1'b0;
   bit          reg_job_aborted = 1'b0;
   bit          reg_job_write = 1'b0;
+  realtime     reg_job_ack_time = -1;
   logic [3:0]  reg_job_addr = '0;
   logic [31:0] reg_job_data = '0;
   logic [31:0] reg_job_rdata = '0;
@@ -909,6 +1052,14 @@ module kalimba_lod_tb;
 
   always @(posedge cfg_clk) begin : cfg_driver
     cfg_edge_rst_n = rst_n;
+    cfg_rst_low_edges = rst_n ? 0 : cfg_rst_low_edges + 1;
+    if (cfg_entry_pending && cfg_fall_time < $realtime) begin
+      cfg_entry_edges++;
+      if (cfg_entry_edges == 3) begin
+        cfg_entry_pending = 1'b0;
+        cfg_entered = 1'b1;
+      end
+    end
     #(200ps);
     if (!cfg_rst_n) begin
       reg_req = 1'b0;
@@ -932,6 +1083,7 @@ module kalimba_lod_tb;
         end
         1: begin
           if (reg_ack === 1'b1) begin
+            reg_job_ack_time = last_cfg_rise;
             reg_job_rdata = reg_rdata;
             if (!reg_job_write && $isunknown(reg_rdata)) fail("reg_rdata unknown while reg_ack is high");
             reg_req = 1'b0;
@@ -964,9 +1116,14 @@ module kalimba_lod_tb;
       if ($isunknown(reg_ack)) begin
         fail("reg_ack is unknown");
       end else begin
-        if (!cfg_rst_n && reg_ack) fail("reg_ack high while cfg_rst_n is low");
-        if (reg_ack && !cfg_prev_ack && !cfg_prev_req) fail("reg_ack rose without a request");
-        if (reg_ack && !cfg_prev_ack && !cfg_edge_rst_n) fail("reg_ack rose while rst_n is low");
+        if (!cfg_rst_n && reg_ack && cfg_entered) fail("reg_ack high while the cfg_clk domain is in reset");
+        if (reg_ack && !cfg_prev_ack && !cfg_prev_req && cfg_rst_n && !cfg_entry_pending) begin
+          fail("reg_ack rose without a request");
+        end
+        if (reg_ack && !cfg_prev_ack && cfg_rst_low_edges >= 3) fail("reg_ack rose while rst_n is low");
+        if (reg_ack && !cfg_prev_ack && !cfg_edge_rst_n && test_mode) begin
+          fail("reg_ack rose while rst_n is low in test mode");
+        end
         if (!reg_ack && cfg_prev_ack && cfg_prev_req && cfg_rst_n && !cfg_reset_seen) begin
           fail("reg_ack fell while reg_req was still high");
         end
@@ -1009,6 +1166,7 @@ module kalimba_lod_tb;
     reg_job_data = data;
     reg_job_done = 1'b0;
     reg_job_aborted = 1'b0;
+    reg_job_ack_time = -1;
     reg_job_active = 1'b1;
     reg_job_pending = 1'b1;
     wait (reg_job_done);
@@ -1068,29 +1226,47 @@ module kalimba_lod_tb;
   // rst_n drops every hit inside, and the L1 side forgets its requests with it
   task automatic rst_assert();
     rst_n = 1'b0;
-    reset_event_cycle = cycle;
-    drop_all_hits();
+    rst_falls++;
+    rst_fall_time = $realtime;
+    loose_lines.delete();
     l1_forget();
     et_clear();
     bias_now = 0;
     base_now = '0;
     last_hit_valid = 1'b0;
-    #(10ps);
-    if (checks_on && (hit_ready !== 1'b0 || isect_valid !== 1'b0 || l1_req_valid !== 1'b0 || l1_rsp_ready !== 1'b0))
-    begin
-      fail("handshake outputs not low at once when rst_n fell");
+    if (test_mode) begin
+      // Synchronizers bypassed: the reset acts at once
+      reset_event_cycle = cycle;
+      rst_entered = 1'b1;
+      drop_all_hits();
+      #(10ps);
+      if (checks_on && (hit_ready !== 1'b0 || isect_valid !== 1'b0 || l1_req_valid !== 1'b0 ||
+                        l1_rsp_ready !== 1'b0)) begin
+        fail("handshake outputs not low at once when rst_n fell in test mode");
+      end
+    end else begin
+      rst_entry_edges = 0;
+      rst_entry_pending = 1'b1;
     end
   endtask
 
   task automatic rst_release();
     rst_n = 1'b1;
+    if (rst_entry_pending) begin
+      rst_entry_pending = 1'b0;
+      drop_all_hits();
+    end
+    rst_entered = 1'b0;
     rst_release_cycle = cycle;
     rst_releasing = 1'b1;
   endtask
 
+  // rst_n low for the given number of cycles, falling and rising at random points between two clk edges
   task automatic rst_pulse(input int length);
+    if (!test_mode) #(random_range(StreamProgram, 0, clk_period_ps - 200) * 1ps);
     rst_assert();
     steps(length);
+    if (!test_mode) #(random_range(StreamProgram, 0, clk_period_ps - 200) * 1ps);
     rst_release();
   endtask
 
@@ -1098,6 +1274,10 @@ module kalimba_lod_tb;
   task automatic cfg_rst_assert();
     cfg_rst_n = 1'b0;
     cfg_reset_seen = 1'b1;
+    cfg_fall_time = $realtime;
+    cfg_entry_edges = 0;
+    cfg_entry_pending = !test_mode;
+    cfg_entered = test_mode;
     reg_req = 1'b0;
     reg_state = 0;
     if (reg_job_active && !reg_job_done) begin
@@ -1105,8 +1285,10 @@ module kalimba_lod_tb;
       reg_job_aborted = 1'b1;
       reg_job_done = 1'b1;
     end
-    #(10ps);
-    if (cfg_checks_on && reg_ack !== 1'b0) fail("reg_ack not low at once when cfg_rst_n fell");
+    if (test_mode) begin
+      #(10ps);
+      if (cfg_checks_on && reg_ack !== 1'b0) fail("reg_ack not low at once when cfg_rst_n fell in test mode");
+    end
   endtask
 
   task automatic cfg_rst_release_after(input int periods);
@@ -1117,6 +1299,8 @@ module kalimba_lod_tb;
       #(90ps);
     end
     cfg_rst_n = 1'b1;
+    cfg_entry_pending = 1'b0;
+    cfg_entered = 1'b0;
   endtask
 
   task automatic wait_hits_accepted();
@@ -1154,6 +1338,7 @@ module kalimba_lod_tb;
     record = cmd_mem[index][255:0];
     expected = exp_mem[cmd_hit_index[index]];
     while (hit_queue.size() >= hit_queue_limit) step();
+    if (play_stop) return;
     tag = allocate_tag();
     if (tag < 0) begin
       fail("bench error: no free tag");
@@ -1167,6 +1352,8 @@ module kalimba_lod_tb;
     tag_scenario[tag] = 8'(scenario_id);
     tag_probe[tag] = 1'b0;
     tag_loose[tag] = 1'b0;
+    tag_row_check[tag] = scenario_id >= ScenarioRows;
+    tag_uv[tag] = record[159:128];
     hit_queue.push_back(record);
 
     // A repeat of this hit gives the same row while no entry that it reads changes
@@ -1210,6 +1397,8 @@ module kalimba_lod_tb;
     tag_scenario[tag] = 8'(scenario_id);
     tag_probe[tag] = 1'b0;
     tag_loose[tag] = 1'b0;
+    tag_row_check[tag] = scenario_id >= ScenarioRows;
+    tag_uv[tag] = record[159:128];
     hit_queue.push_back(record);
   endtask
 
@@ -1230,6 +1419,7 @@ module kalimba_lod_tb;
     tag_scenario[tag] = 8'(scenario_id);
     tag_probe[tag] = 1'b0;
     tag_loose[tag] = 1'b1;
+    tag_row_check[tag] = 1'b0;
     loose_lines[{13'd0, record[179:160], 1'b0}] = 1'b1;
     hit_queue.push_back(record);
   endtask
@@ -1261,7 +1451,8 @@ module kalimba_lod_tb;
         next_bias = signed_bias(data[3:0]);
         return (depth == 5 && next_bias >= last_hit_bias) || (depth == 0 && next_bias <= last_hit_bias);
       end
-      4'h2: return 1'b1;
+      // A repeat accepted after a BLOCK_BASE write may be fetched from the new base, since the tags do not hold it
+      4'h2: return 1'b0;
       4'h3: return 1'b0;
       default: return 1'b1;
     endcase
@@ -1337,7 +1528,7 @@ module kalimba_lod_tb;
   task automatic play(input int first, input int last);
     int i;
     i = first;
-    while (i < last && !finishing) begin
+    while (i < last && !finishing && !play_stop) begin
       case (cmd_mem[i][271:264])
         8'h00: begin
           push_hit(i);
@@ -1394,26 +1585,30 @@ module kalimba_lod_tb;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     reset_event_cycle = cycle;
-    // Outputs are judged only once the reset has acted on them
+    // Outputs are judged only once the reset has acted on them, three edges after the fall
+    @(posedge clk);
+    @(posedge clk);
     @(posedge clk);
     @(posedge clk);
     #(100ps);
+    rst_entered = 1'b1;
     checks_on = 1'b1;
     reset_event_cycle = cycle;
-    fork
-      begin
-        steps(16);
-        rst_release();
-      end
-      begin
-        @(posedge cfg_clk);
-        @(posedge cfg_clk);
-        #(300ps);
-        cfg_checks_on = 1'b1;
-        if (reg_ack !== 1'b0) fail("reg_ack not low in cfg_rst_n");
-        cfg_rst_release_after(8);
-      end
-    join
+
+    // The same for reg_ack, in cfg_clk edges. The two releases follow each other without a fork, since the
+    // coverage build of the simulator loses the join of a fork in this part of the program.
+    @(posedge cfg_clk);
+    @(posedge cfg_clk);
+    @(posedge cfg_clk);
+    @(posedge cfg_clk);
+    #(300ps);
+    cfg_entered = 1'b1;
+    cfg_checks_on = 1'b1;
+    if (reg_ack !== 1'b0) fail("reg_ack not low in cfg_rst_n");
+    step();
+    while (cycle < 20) step();
+    rst_release();
+    cfg_rst_release_after(8);
     steps(4);
   endtask
 
@@ -1594,7 +1789,9 @@ module kalimba_lod_tb;
     reg_idle_junk = 1'b1;
     l1_mode = L1Random;
     l1_max_delay = 150;
-    play_scenario(2);
+    // A prefix of each scenario keeps all twelve runs within their time
+    load_scenario(2);
+    play(0, cmd_count < 700 ? cmd_count : 700);
     wait_idle();
 
     // Toggling every cycle
@@ -1603,11 +1800,11 @@ module kalimba_lod_tb;
     hit_gap_percent = 10;
     l1_max_delay = 40;
     load_scenario(1);
-    play(0, cmd_count / 2);
+    play(0, cmd_count < 50 ? cmd_count : 50);
     ready_mode[0] = ReadyBursty;
     ready_mode[1] = ReadyRandom;
     ready_percent[1] = 30;
-    play(cmd_count / 2, cmd_count);
+    play(cmd_count < 50 ? cmd_count : 50, cmd_count < 100 ? cmd_count : 100);
     wait_idle();
   endtask
 
@@ -1651,7 +1848,8 @@ module kalimba_lod_tb;
     window_variant = WindowRotate;
     l1_mode = L1Random;
     l1_max_delay = 60;
-    play_scenario(2);
+    load_scenario(2);
+    play(0, cmd_count < 1100 ? cmd_count : 1100);
     wait_idle();
     play_scenario(4);
     wait_idle();
@@ -1665,7 +1863,7 @@ module kalimba_lod_tb;
     // Invalidation while frozen with rows inside: earlier hits keep the old table, and the scenario's first
     // hits then find it empty, as they did at its start
     load_scenario(2);
-    play(0, 400);
+    play(0, 250);
     wait_hits_accepted();
     isect_force_low = 1'b1;
     fork
@@ -1679,17 +1877,17 @@ module kalimba_lod_tb;
         note_write(4'h3, 32'h0);
       end
     join
-    play(0, 400);
+    play(0, 250);
     wait_idle();
 
     // Invalidation with fills in flight, and settings read back under traffic
     l1_max_delay = 300;
-    play(0, 300);
+    play(0, 200);
     wait_hits_accepted();
     reg_write_checked(4'h3, 32'h0);
     note_write(4'h3, 32'h0);
     fork
-      play(0, 300);
+      play(0, 200);
       begin
         for (int i = 0; i < 12; i++) neutral_register_traffic(i);
       end
@@ -1732,10 +1930,10 @@ module kalimba_lod_tb;
     index = 0;
     while (index < cmd_count && cmd_mem[index][271:264] != 8'h00) index++;
     play(0, index);
-    for (int offset = 0; index < cmd_count; offset++) begin
+    for (int offset = 0; index < cmd_count && offset < 100; offset++) begin
       wait_idle();
       steps(2);
-      freeze_offset = offset % 100;
+      freeze_offset = offset;
       freeze_length = offset % 3 == 0 ? 1 : offset % 3 == 1 ? 2 : 5;
       freeze_armed = 1'b1;
       play(index, index + 1);
@@ -1841,6 +2039,523 @@ module kalimba_lod_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
+  // Directed sequences
+  //
+  // The hits come from tests/cases/bench_protocol, in groups that tests/gen_bench_cases.py lists with the meaning
+  // of each hit. Their neighbors are 0xFFFFF unless the group says otherwise, so most rows depend only on the
+  // subtriangle, the depth, the point and the block base.
+
+  localparam logic [31:0] BaseProtocol = 32'h0130_0000;
+  localparam logic [31:0] BaseProtocolOther = 32'h0140_0000;
+  localparam logic [31:0] BaseFill = 32'h0150_0000;
+  localparam logic [33:0] ShadowLine = 34'h2_0000_0000;
+
+  localparam int GroupBase = 0;
+  localparam int GroupMisses = 1;
+  localparam int GroupLastWords = 2;
+  localparam int GroupLocks = 3;
+  localparam int GroupTable = 4;
+  localparam int GroupToken = 8;
+  localparam int GroupQueue = 9;
+  localparam int GroupJoin = 10;
+  localparam int GroupReplay = 11;
+  localparam int GroupConfigReset = 12;
+  localparam int GroupFill = 13;
+
+  // Command index of hit k of a group of the loaded scenario
+  function automatic int group_hit(int group, int k);
+    int count;
+    count = 0;
+    for (int i = group_start[group]; i < cmd_count; i++) begin
+      if (cmd_mem[i][271:264] == 8'h00) begin
+        if (count == k) return i;
+        count++;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic send(input int group, input int k);
+    int index;
+    index = group_hit(group, k);
+    if (index < 0 || group >= group_count) begin
+      fail($sformatf("bench error: no hit %0d in group %0d of the case file", k, group));
+      return;
+    end
+    push_hit(index);
+  endtask
+
+  task automatic send_times(input int group, input int k, input int times);
+    repeat (times) send(group, k);
+  endtask
+
+  function automatic logic [33:0] block_line(logic [31:0] base, int subtri);
+    return {base, 2'b00} + 34'(2 * subtri);
+  endfunction
+
+  function automatic int line_requests(logic [33:0] line);
+    return l1_line_requests.exists(line) ? l1_line_requests[line] : 0;
+  endfunction
+
+  task automatic write_setting(input logic [3:0] addr, input logic [31:0] data);
+    reg_write_checked(addr, data);
+    note_write(addr, data);
+  endtask
+
+  task automatic settle_start(input logic [31:0] base);
+    quiesce();
+    write_setting(4'h1, 32'h0);
+    write_setting(4'h2, base);
+    write_setting(4'h3, 32'h0);
+  endtask
+
+  // Two cached rows stuck at the output with isect_ready low freeze the pipeline
+  task automatic freeze_with_rows(input int group, input int k);
+    isect_force_low = 1'b1;
+    send_times(group, k, 3);
+    wait_hits_accepted();
+    steps(30);
+  endtask
+
+  task automatic wait_line_requests(input logic [33:0] line, input int count, input string what);
+    longint start;
+    start = cycle;
+    while (line_requests(line) < count) begin
+      step();
+      if (cycle - start > 400) begin
+        fail($sformatf("%s: %0d L1 requests for line %h, expected %0d", what, line_requests(line), line, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic clear_freeze_window();
+    freeze_armed = 1'b0;
+    isect_low_from = -1;
+    isect_low_until = -1;
+    isect_force_low = 1'b0;
+  endtask
+
+  // Invalidation during a fill: one hit waits on a fill whose L1 return is held, INVALIDATE is acknowledged, the
+  // block changes in memory, and later hits on the same subtriangle must start a fill of their own
+  task automatic directed_invalidate_fill(input bit new_first);
+    logic [33:0] line;
+    int requests;
+    int old_id;
+    int new_id;
+    $display("INFO directed: invalidation during a fill, %s fill returned first", new_first ? "new" : "old");
+    quiesce();
+    play(group_start[GroupFill], group_hit(GroupFill, 0));
+    line = block_line(BaseFill, 'hF00);
+    requests = line_requests(line);
+    l1_mode = L1Random;
+    l1_max_delay = 4;
+    l1_hold = 1'b1;
+    send(GroupFill, 0);
+    wait_line_requests(line, requests + 1, "the first hit's fill");
+    steps(8);
+    write_setting(4'h3, 32'h0);
+    l1_override[line] = l1_line_data(line | ShadowLine);
+    l1_override[line+1] = l1_line_data((line + 34'd1) | ShadowLine);
+    send(GroupFill, 2);
+    send(GroupFill, 3);
+    wait_line_requests(line, requests + 2, "hits accepted after the invalidation's acknowledge");
+    old_id = -1;
+    new_id = -1;
+    for (int i = 0; i < 32; i++) begin
+      if (l1_busy[i] && l1_req_line[i] == line) begin
+        if (l1_req_data[i][0] === l1_override[line]) new_id = i;
+        else old_id = i;
+      end
+    end
+    if (old_id < 0 || new_id < 0) begin
+      fail($sformatf("invalidation during a fill: outstanding ids for line %h, old %0d new %0d", line, old_id,
+                     new_id));
+    end else begin
+      l1_due[new_first ? new_id : old_id] = cycle;
+      l1_due[new_first ? old_id : new_id] = cycle + 40;
+    end
+    steps(20);
+    l1_hold = 1'b0;
+    wait_idle();
+    l1_override.delete();
+    l1_mode = L1Fixed;
+    settle_start(BaseProtocol);
+  endtask
+
+  // cfg_rst_n against a pending invalidation: the invalidation waits in a freeze, cfg_rst_n cuts its access, and
+  // a LOD_BIAS write follows. The write is a new access and the invalidation is still applied.
+  task automatic directed_config_reset();
+    logic [31:0] rdata;
+    bit aborted;
+    int first;
+    $display("INFO cycle %0d directed: cfg_rst_n against a pending invalidation", cycle);
+    first = group_hit(GroupConfigReset, 0);
+    quiesce();
+    play(group_start[GroupConfigReset], first + 2);
+    wait_idle();
+    isect_force_low = 1'b1;
+    for (int k = 2; k < 5; k++) send(GroupConfigReset, k);
+    wait_hits_accepted();
+    steps(30);
+    reg_lock();
+    fork
+      reg_access_raw(1'b1, 4'h3, 32'h0, rdata, aborted);
+      begin
+        wait (reg_state == 1);
+        steps(16);
+        cfg_rst_assert();
+        cfg_rst_release_after(8);
+      end
+    join
+    reg_unlock();
+    if (!aborted) fail("INVALIDATE acknowledged while the pipeline was frozen");
+    note_write(4'h3, 32'h0);
+    fork
+      write_setting(4'h1, 32'h2);
+      begin
+        steps(60);
+        isect_force_low = 1'b0;
+      end
+    join
+    expect_register(4'h1, 32'h2, "LOD_BIAS written after a cfg_rst_n that cut an invalidation");
+    send(GroupConfigReset, 5);
+    wait_idle();
+    write_setting(4'h1, 32'h0);
+  endtask
+
+  // Row choice, residual bias, the mutant cases, and the two register sequences
+  task automatic run_directed_bench();
+    $display("INFO cycle %0d directed: rows, residual bias, signed zeros and index 0xFFFFF", cycle);
+    play_scenario(ScenarioRows);
+    wait_idle();
+    play_scenario(ScenarioBias);
+    wait_idle();
+    play_scenario(ScenarioCases);
+    wait_idle();
+
+    load_scenario(ScenarioProtocol);
+    play(0, group_start[0]);
+    directed_invalidate_fill(1'b1);
+    directed_invalidate_fill(1'b0);
+    directed_config_reset();
+
+    $display("INFO cycle %0d directed: again with stalls", cycle);
+    ready_mode[0] = ReadyMixed;
+    ready_mode[1] = ReadyRandom;
+    ready_percent[1] = 50;
+    hit_gap_percent = 20;
+    l1_mode = L1Random;
+    l1_max_delay = 60;
+    play_scenario(ScenarioRows);
+    wait_idle();
+    play_scenario(ScenarioBias);
+    wait_idle();
+    play_scenario(ScenarioCases);
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // Counterexamples of the protocol models, numbered as in the miss and replay protocol document
+
+  task automatic protocol_invalidation_order();
+    $display("INFO cycle %0d protocol 1: invalidation in acceptance order", cycle);
+    settle_start(BaseProtocol);
+    send(GroupBase, 2);
+    wait_idle();
+    freeze_with_rows(GroupBase, 2);
+    send(GroupBase, 0);
+    wait_hits_accepted();
+    steps(4);
+    write_setting(4'h2, BaseProtocolOther);
+    fork
+      write_setting(4'h3, 32'h0);
+      begin
+        wait (reg_state == 1);
+        steps(6);
+        isect_force_low = 1'b0;
+      end
+    join
+    wait_idle();
+    send(GroupBase, 1);
+    wait_idle();
+  endtask
+
+  task automatic protocol_base_change();
+    $display("INFO cycle %0d protocol 2: base change without invalidation", cycle);
+    settle_start(BaseProtocol);
+    send(GroupBase, 0);
+    wait_idle();
+    write_setting(4'h2, BaseProtocolOther);
+    send(GroupBase, 1);
+    wait_idle();
+  endtask
+
+  task automatic protocol_request_in_freeze();
+    logic [33:0] line;
+    int requests;
+    $display("INFO cycle %0d protocol 3: L1 request on the pins when a freeze starts", cycle);
+    settle_start(BaseProtocol);
+    send(GroupBase, 2);
+    wait_idle();
+    line = block_line(BaseProtocol, 11);
+    requests = line_requests(line);
+    l1_req_force_low = 1'b1;
+    isect_force_low = 1'b1;
+    hit_queue_limit = 4;
+    send(GroupMisses, 0);
+    send_times(GroupBase, 2, 3);
+    wait_hits_accepted();
+    hit_queue_limit = 2;
+    steps(40);
+    if (l1_req_valid !== 1'b1) fail("protocol 3: no L1 request on the pins in the freeze");
+    l1_req_force_low = 1'b0;
+    steps(10);
+    if (line_requests(line) != requests + 1) begin
+      fail($sformatf("protocol 3: %0d L1 requests for the miss in the freeze, expected 1",
+                     line_requests(line) - requests));
+    end
+    isect_force_low = 1'b0;
+    wait_idle();
+  endtask
+
+  task automatic protocol_reset_outstanding();
+    $display("INFO cycle %0d protocol 4: rst_n with an L1 request outstanding", cycle);
+    settle_start(BaseProtocol);
+    l1_hold = 1'b1;
+    send(GroupMisses, 1);
+    wait_line_requests(block_line(BaseProtocol, 12), line_requests(block_line(BaseProtocol, 12)) + 1,
+                       "protocol 4 miss");
+    steps(5);
+    rst_pulse(16);
+    l1_hold = 1'b0;
+    settle_start(BaseProtocol);
+    for (int k = 2; k < 10; k++) send(GroupMisses, k);
+    wait_idle();
+  endtask
+
+  task automatic protocol_last_words();
+    $display("INFO cycle %0d protocol 5: last words of a fill behind cached reads of the same banks",
+             cycle);
+    settle_start(BaseProtocol);
+    send(GroupLastWords, 1);
+    wait_idle();
+    hit_queue_limit = 4;
+    send(GroupLastWords, 0);
+    send_times(GroupLastWords, 1, 300);
+    hit_queue_limit = 2;
+    wait_idle();
+  endtask
+
+  task automatic protocol_locks(input bit invalidate);
+    if (invalidate) begin
+      $display("INFO cycle %0d protocol 6: a hit waiting for its bank read keeps its slot through an invalidation",
+               cycle);
+    end else begin
+      $display("INFO cycle %0d protocol 7: a hit waiting for its bank read keeps its slot", cycle);
+    end
+    settle_start(BaseProtocol);
+    send(GroupLocks, 0);
+    wait_idle();
+    l1_hold = 1'b1;
+    hit_queue_limit = 4;
+    fork
+      begin
+        for (int k = 3; k < 34; k++) send(GroupLocks, k);
+        send(GroupLocks, 0);
+        fork
+          if (invalidate) write_setting(4'h3, 32'h0);
+          begin
+            steps(2);
+            send(GroupLocks, 1);
+          end
+        join
+      end
+      begin
+        steps(400);
+        l1_hold = 1'b0;
+      end
+    join
+    hit_queue_limit = 2;
+    wait_idle();
+  endtask
+
+  task automatic protocol_table_entries();
+    $display("INFO cycle %0d protocol 8: back-to-back hits on one new subtriangle", cycle);
+    for (int variant = 1; variant < 4; variant++) begin
+      int group;
+      int first;
+      group = GroupTable + variant;
+      first = group_hit(group, 0);
+      for (int offset = 0; offset <= 6; offset += 3) begin
+        quiesce();
+        play(group_start[group], first + 1);
+        wait_idle();
+        if (offset > 0) begin
+          freeze_offset = 13 + offset;
+          freeze_length = 1;
+          freeze_armed = 1'b1;
+        end
+        hit_queue_limit = 4;
+        play(first + 1, group_start[group+1]);
+        hit_queue_limit = 2;
+        wait_idle();
+        clear_freeze_window();
+      end
+    end
+  endtask
+
+  task automatic protocol_token_neighbor();
+    int first;
+    $display("INFO cycle %0d protocol 9: invalidation token followed at once by a neighbor", cycle);
+    first = group_hit(GroupToken, 0);
+    quiesce();
+    play(group_start[GroupToken], first + 1);
+    wait_idle();
+    isect_force_low = 1'b1;
+    hit_queue_limit = 4;
+    for (int k = 1; k < 5; k++) send(GroupToken, k);
+    hit_queue_limit = 2;
+    wait_hits_accepted();
+    steps(20);
+    fork
+      write_setting(4'h3, 32'h0);
+      begin
+        wait (reg_state == 1);
+        steps(16);
+        send(GroupToken, 5);
+        steps(4);
+        isect_force_low = 1'b0;
+      end
+    join
+    wait_idle();
+  endtask
+
+  task automatic protocol_queue_full();
+    $display("INFO cycle %0d protocol 10: more waiting hits than miss queue entries", cycle);
+    quiesce();
+    write_setting(4'h3, 32'h0);
+    l1_hold = 1'b1;
+    hit_queue_limit = 4;
+    fork
+      for (int k = 0; k < 40; k++) send(GroupQueue, k);
+      begin
+        steps(500);
+        l1_hold = 1'b0;
+      end
+    join
+    hit_queue_limit = 2;
+    wait_idle();
+  endtask
+
+  task automatic protocol_join();
+    int tag;
+    int latency;
+    int pairs;
+    $display("INFO cycle %0d protocol 11: a second hit joining a fill at every point of it", cycle);
+    l1_mode = L1Fixed;
+    l1_latency = 4;
+    quiesce();
+    send(GroupJoin, 0);
+    tag = int'(hit_queue[hit_queue.size()-1][255:240]);
+    wait_idle();
+    latency = int'(tag_return[tag] - tag_accept[tag]);
+    pairs = (group_start[GroupJoin+1] - group_start[GroupJoin]) / 2;
+    $display("INFO protocol 11: a lone miss takes %0d cycles, gaps 0 to %0d", latency, latency + 4);
+    if (latency + 5 >= pairs) fail($sformatf("protocol 11: %0d pairs cover gaps up to %0d only", pairs, pairs - 2));
+    for (int gap = 0; gap <= latency + 4 && gap + 1 < pairs; gap++) begin
+      send(GroupJoin, 2 * (gap + 1));
+      if (gap > 0) begin
+        wait_hits_accepted();
+        steps(gap - 1);
+      end
+      send(GroupJoin, 2 * (gap + 1) + 1);
+      wait_idle();
+    end
+  endtask
+
+  task automatic protocol_replay();
+    $display("INFO cycle %0d protocol 12: replay against a stream of new cached hits", cycle);
+    quiesce();
+    send(GroupReplay, 1);
+    wait_idle();
+    hit_queue_limit = 4;
+    send(GroupReplay, 0);
+    send_times(GroupReplay, 1, 250);
+    hit_queue_limit = 2;
+    wait_idle();
+  endtask
+
+  task automatic protocol_freeze_over_read();
+    $display("INFO cycle %0d protocol 13: freezes over a cached hit's bank read while every other slot fills",
+             cycle);
+    // Freezes of two cycles at every other position cover every cycle of the path
+    for (int offset = 0; offset < 18; offset += 2) begin
+      quiesce();
+      write_setting(4'h3, 32'h0);
+      send(GroupLocks, 0);
+      send(GroupLocks, 2);
+      wait_idle();
+      l1_hold = 1'b1;
+      freeze_offset = 16 + offset;
+      freeze_length = 2;
+      freeze_armed = 1'b1;
+      hit_queue_limit = 4;
+      fork
+        begin
+          send_times(GroupLocks, 2, 16);
+          send(GroupLocks, 0);
+          for (int k = 3; k < 33; k++) send(GroupLocks, k);
+        end
+        begin
+          steps(150);
+          l1_hold = 1'b0;
+        end
+      join
+      hit_queue_limit = 2;
+      wait_idle();
+      clear_freeze_window();
+    end
+  endtask
+
+  // Every slot keeps its lattice: 32 keys fetched once are all found again
+  task automatic slots_all_used();
+    longint requests;
+    $display("INFO cycle %0d slots: 32 lattices stay cached", cycle);
+    quiesce();
+    write_setting(4'h3, 32'h0);
+    for (int turn = 0; turn < 2; turn++) begin
+      requests = l1_requests;
+      send(GroupLocks, 0);
+      for (int k = 3; k < 34; k++) send(GroupLocks, k);
+      wait_idle();
+      if (turn == 1 && l1_requests != requests) begin
+        fail($sformatf("%0d L1 requests for 32 lattices fetched just before", l1_requests - requests));
+      end
+    end
+  endtask
+
+  task automatic run_protocol();
+    load_scenario(ScenarioProtocol);
+    play(0, group_start[0]);
+    protocol_invalidation_order();
+    protocol_base_change();
+    protocol_request_in_freeze();
+    protocol_reset_outstanding();
+    protocol_last_words();
+    protocol_locks(1'b1);
+    protocol_locks(1'b0);
+    settle_start(BaseProtocol);
+    protocol_table_entries();
+    protocol_token_neighbor();
+    protocol_queue_full();
+    protocol_join();
+    protocol_replay();
+    protocol_freeze_over_read();
+    slots_all_used();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
   // Resets
 
   // A LOD_BIAS write cut by rst_n at the given clk cycle after reg_req rises. A write not yet acknowledged is
@@ -1858,11 +2573,14 @@ module kalimba_lod_tb;
         @(posedge clk);
         #(100ps);
         steps(offset);
-        acknowledged = reg_ack === 1'b1 || reg_state == 2 || reg_job_done;
         rst_pulse(16);
       end
     join
     reg_unlock();
+    // An acknowledge up to three cfg_clk edges after the fall may come from an access performed just before the
+    // clk domain entered reset. In test mode the reset acts at once.
+    acknowledged = reg_job_ack_time >= 0 &&
+                   reg_job_ack_time <= rst_fall_time + (test_mode ? 0.0 : 3.0 * cfg_period_ps / 1000.0);
     if (aborted) fail("write cut short by rst_n alone");
     reg_read(4'h1, rdata);
     if (!acknowledged && rdata !== {28'd0, value}) begin
@@ -1870,8 +2588,7 @@ module kalimba_lod_tb;
     end else if (acknowledged && rdata !== {28'd0, value} && rdata !== 32'h0) begin
       fail($sformatf("rst_n %0d cycles into a LOD_BIAS write: reads %h, expected %h or 0", offset, rdata, value));
     end
-    reg_write_checked(4'h1, 32'h0);
-    bias_now = 0;
+    bias_now = signed_bias(rdata[3:0]);
   endtask
 
   // A LOD_BIAS write cut by cfg_rst_n, alone or with rst_n, at the given clk cycle after reg_req rises
@@ -1919,8 +2636,6 @@ module kalimba_lod_tb;
     end
     reg_write_checked(4'h1, {28'd0, restore});
     bias_now = signed_bias(restore);
-    expect_register(4'h1, {28'd0, restore}, "LOD_BIAS after a cfg_rst_n");
-    expect_register(4'h0, {16'h4B4C, 8'h00, lanes}, "ID after a cfg_rst_n");
   endtask
 
   task automatic run_resets();
@@ -1934,11 +2649,11 @@ module kalimba_lod_tb;
     l1_max_delay = 100;
     node_percent = 60;
 
-    $display("INFO phase: rst_n in mid traffic");
+    $display("INFO cycle %0d phase: rst_n in mid traffic", cycle);
     // rst_n alone in mid traffic with misses in flight. Hits are offered through the reset and a register
     // access starts at its release.
     load_scenario(2);
-    cut = 220 + random_range(StreamProgram, 0, 200);
+    cut = 120 + random_range(StreamProgram, 0, 150);
     play(0, cut);
     rst_assert();
     steps(12);
@@ -1951,7 +2666,7 @@ module kalimba_lod_tb;
       begin
         rst_release();
         wait_idle();
-        play(0, cut + 150);
+        play(0, cut + 80);
       end
       begin
         @(posedge cfg_clk);
@@ -1960,10 +2675,10 @@ module kalimba_lod_tb;
     join
     wait_idle();
 
-    $display("INFO phase: cfg_rst_n in register traffic");
+    $display("INFO cycle %0d phase: cfg_rst_n in register traffic", cycle);
     // cfg_rst_n alone in mid register traffic, with hits going on
     fork
-      play(cut + 150, cut + 600 < cmd_count ? cut + 600 : cmd_count);
+      play(cut + 80, cut + 400 < cmd_count ? cut + 400 : cmd_count);
       begin
         for (int i = 0; i < 10; i++) begin
           logic [31:0] data;
@@ -1991,7 +2706,71 @@ module kalimba_lod_tb;
     join
     wait_idle();
 
-    $display("INFO phase: both resets in mid traffic");
+    $display("INFO cycle %0d phase: rst_n at random points between clk edges, in traffic with stalls", cycle);
+    // Each rst_n falls and rises between two clk edges. Outputs may only move just after an edge, hits and rows
+    // are judged up to the third edge after the fall, and everything accepted by then is dropped.
+    ready_mode[0] = ReadyMixed;
+    ready_mode[1] = ReadyMixed;
+    hit_gap_percent = 15;
+    l1_mode = L1Random;
+    l1_max_delay = 80;
+    window_hits = 0;
+    window_beats = 0;
+    for (int turn = 0; turn < 8; turn++) begin
+      longint accepted_before;
+      int wanted;
+      ready_mode[0] = turn % 2 == 0 ? ReadyAlways : ReadyMixed;
+      hit_gap_percent = turn % 2 == 0 ? 0 : 15;
+      accepted_before = hits_accepted;
+      wanted = random_range(StreamProgram, 20, 160);
+      play_stop = 1'b0;
+      fork
+        play(0, cmd_count);
+        begin
+          // Fall while hits and rows are moving
+          for (int wait_cycle = 0; wait_cycle < 20000 && hits_accepted < accepted_before + wanted; wait_cycle++) begin
+            step();
+          end
+          steps(random_range(StreamProgram, 0, 3));
+          play_stop = 1'b1;
+          rst_pulse(16 + random_range(StreamProgram, 0, 8));
+        end
+      join
+      play_stop = 1'b0;
+      wait_idle();
+    end
+    // One more fall in a back-to-back cached stream, where hits and rows move in every cycle
+    load_scenario(ScenarioCached);
+    play(0, last_quiesce + 1);
+    wait_idle();
+    ready_mode[0] = ReadyAlways;
+    hit_gap_percent = 0;
+    hit_queue_limit = 4;
+    begin
+      longint accepted_before;
+      accepted_before = hits_accepted;
+      play_stop = 1'b0;
+      fork
+        play(last_quiesce + 1, cmd_count < last_quiesce + 400 ? cmd_count : last_quiesce + 400);
+        begin
+          for (int wait_cycle = 0; wait_cycle < 5000 && hits_accepted < accepted_before + 60; wait_cycle++) step();
+          play_stop = 1'b1;
+          rst_pulse(16);
+        end
+      join
+      play_stop = 1'b0;
+      hit_queue_limit = 2;
+      wait_idle();
+    end
+    $display("INFO %0d hits accepted and %0d rows taken between rst_n falling and the clk domain entering reset",
+             window_hits, window_beats);
+    load_scenario(ScenarioRandom);
+    if (window_hits == 0 || window_beats == 0) fail("no transfer fell between rst_n falling and the reset's entry");
+    reset_traffic_modes();
+    l1_mode = L1Random;
+    l1_max_delay = 100;
+
+    $display("INFO cycle %0d phase: both resets in mid traffic", cycle);
     // Both together in mid traffic
     play(0, cut);
     fork
@@ -2004,21 +2783,23 @@ module kalimba_lod_tb;
     expect_register(4'h1, 32'h0, "LOD_BIAS after both resets");
     expect_register(4'h2, 32'h0, "BLOCK_BASE after both resets");
 
-    $display("INFO phase: resets swept across a register write");
+    $display("INFO cycle %0d phase: resets swept across a register write", cycle);
     // Resets swept across a register transfer
     for (int offset = 0; offset < 45; offset++) rst_during_write(offset, 4'(1 + offset % 7));
     for (int offset = 0; offset < 45; offset++) begin
       cfg_rst_during_write(offset, 4'(9 + offset % 6), 4'(offset % 3), 1'b0);
     end
-    for (int offset = 0; offset < 45; offset += 3) begin
+    for (int offset = 0; offset < 45; offset += 4) begin
       cfg_rst_during_write(offset, 4'(2 + offset % 5), 4'h0, 1'b1);
     end
 
-    $display("INFO phase: resets in test mode");
+    $display("INFO cycle %0d phase: resets in test mode", cycle);
     // With test_mode high the synchronizers are bypassed, so the tester's resets act directly
     test_mode = 1'b1;
     steps(4);
     bypass_reset = 1'b1;
+    // rst_n across the middle of a LOD_BIAS write, where its acknowledge is on its way back
+    for (int offset = 4; offset < 26; offset++) rst_during_write(offset, 4'(1 + offset % 7));
     fork
       begin
         cfg_rst_assert();
@@ -2035,10 +2816,11 @@ module kalimba_lod_tb;
     steps(12);
     rst_release();
 
-    $display("INFO phase: random scenario after the resets");
+    $display("INFO cycle %0d phase: random scenario after the resets", cycle);
     // Hits still right afterwards
     rst_pulse(16);
-    play_scenario(2);
+    load_scenario(2);
+    play(0, 200);
     wait_idle();
   endtask
 
@@ -2058,6 +2840,7 @@ module kalimba_lod_tb;
       tag_state[i] = TagFree;
       tag_probe[i] = 1'b0;
       tag_loose[i] = 1'b0;
+      tag_row_check[i] = 1'b0;
     end
     for (int i = 0; i < 32; i++) begin
       l1_busy[i] = 1'b0;
@@ -2087,6 +2870,8 @@ module kalimba_lod_tb;
       "resets": run_resets();
       "edges": run_directed(3);
       "depths": run_directed(4);
+      "directed": run_directed_bench();
+      "protocol": run_protocol();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # Builds the top-level testbench with Verilator and runs all its runs, or those whose name contains the argument.
 # Usage: tb/run_bench.sh [run-name]     e.g. tb/run_bench.sh stalls, tb/run_bench.sh test=stalls,seed=2
-# Environment: BENCH_RANDOM_START=0 starts every register at zero instead of at random values.
+# Environment: BENCH_RANDOM_START=0 starts every register at zero instead of at random values, BENCH_BUILD
+# sets the build folder (default build/bench) and BENCH_RTL a folder with a copy of the RTL (default rtl).
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=build/bench
+out=${BENCH_BUILD:-build/bench}
 mkdir -p "$out"
 
 runs=(
@@ -20,6 +21,8 @@ runs=(
     "+test=passthrough"
     "+test=edges"
     "+test=depths"
+    "+test=directed"
+    "+test=protocol"
 )
 period_ns=0.709
 
@@ -33,8 +36,9 @@ module ICGx1_ASAP7_75t_L (output logic GCLK, input logic ENA, input logic SE, in
 endmodule
 EOF
 
+rtl=${BENCH_RTL:-rtl}
 files=()
-for file in tb/models/*.sv rtl/kl_pkg.sv rtl/*.sv tb/*.sv; do
+for file in tb/models/*.sv "$rtl/kl_pkg.sv" "$rtl"/*.sv tb/kalimba_lod_tb.sv; do
     case " ${files[*]-} " in *" $file "*) continue ;; esac
     files+=("$file")
 done
