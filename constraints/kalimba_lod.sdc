@@ -104,17 +104,11 @@ if {$sdc_mode eq "func"} {
     set_false_path -hold -from [get_ports cfg_rst_n]
 
     # Scan ports
-    # The tester leaves them idle in functional operation. A fifth of the period outside keeps their
-    # paths timed without a budget of their own.
-    set scan_budget [expr {$clk_period / 5.0}]
-    set_input_delay {*}$clk_outside -max $scan_budget $clk_scan_in
-    set_input_delay {*}$clk_outside -min 0 $clk_scan_in
-    set_output_delay {*}$clk_outside -max $scan_budget $clk_scan_out
-    set_output_delay {*}$clk_outside -min 0 $clk_scan_out
-    set_input_delay {*}$cfg_outside -max $scan_budget $cfg_scan_in
-    set_input_delay {*}$cfg_outside -min 0 $cfg_scan_in
-    set_output_delay {*}$cfg_outside -max $scan_budget $cfg_scan_out
-    set_output_delay {*}$cfg_outside -min 0 $cfg_scan_out
+    # The tester drives scan_in and reads scan_out only in shift mode. In functional operation scan_en holds
+    # every SI input off and scan_out carries nothing the chip reads, so no functional path uses them.
+    set_false_path -from [concat $clk_scan_in $cfg_scan_in]
+    # As above, for the chain ends.
+    set_false_path -to [concat $clk_scan_out $cfg_scan_out]
 } else {
     # Every port of the shift mode has the 4 ns budget on the clock of its logic
     set clk_side [get_ports {hit_valid hit_data[*] node_in_valid node_in_data[*] isect_ready l1_req_ready

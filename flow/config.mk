@@ -55,9 +55,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Skew is bounded so that port registers stay within 30 ps of the mean arrival, and the slew aim leaves
-# room under the 60 ps limit at clock pins.
+# room under the 60 ps limit at clock pins. Leaves of 20 registers over 40 um reached 140 to 210 ps of slew
+# once routed, so they are kept to 12 registers within 25 um.
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
-	-sink_clustering_size 20 -sink_clustering_max_diameter 40 -max_skew 20 -max_slew 50 -repair_clock_nets
+	-sink_clustering_size 12 -sink_clustering_max_diameter 25 -max_skew 20 -max_slew 50 -repair_clock_nets
 export HOLD_SLACK_MARGIN = 10
 export KL_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export SETUP_SLACK_MARGIN = 0

@@ -37,6 +37,7 @@ foreach inst [$block getInsts] {
     lappend leaves [list [tree_root $out] $out $x $y]
 }
 
+set sram_index 0
 foreach entry $::sram_clock_pins {
     lassign $entry name root
     set pin [[$block findInst $name] findITerm clk]
@@ -55,9 +56,24 @@ foreach entry $::sram_clock_pins {
     if {$best eq ""} {
         error "clock tree: no leaf of $root for $name"
     }
-    $pin connect $best
-    puts [format "clock tree: %s on %s, %.1f um away" $name [$best getName] [expr {$best_distance / double($dbu)}]]
+    # Each SRAM clock pin takes 25 fF, so it hangs on the leaf through a buffer of its own beside the pin,
+    # and the leaf's slew stays that of its registers.
+    set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+    set buffer_name sram_clock_buffer_$sram_index
+    incr sram_index
+    set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+    set sram_net [odb::dbNet_create $block ${buffer_name}_net]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $sram_net
+    $pin connect $sram_net
+    $buffer setLocation [expr {round($x) + 2 * $dbu}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock tree: %s on %s through %s, %.1f um away" $name [$best getName] $buffer_name \
+        [expr {$best_distance / double($dbu)}]]
 }
+
+global_connect
 
 # Port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1

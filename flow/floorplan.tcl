@@ -40,8 +40,10 @@ set west_edge [expr {$core_x0 + $::floorplan(west_column)}]
 set tags_bottom [expr {$::floorplan(cache_y) + 0.5 * ($::floorplan(staging_y) - $::floorplan(cache_y))}]
 keep_registers_in tags {u_tags.*} [list $core_x0 $tags_bottom $west_edge $core_y1]
 
-# Output register, skid and freeze copies in the east column above the south band, where isect_ready enters
-keep_registers_in packer_output {u_packer.output_beat* u_packer.skid_* u_packer.g_freeze* u_packer.isect_valid*} \
+# Output register and skid pointers in the east column above the south band, where isect_ready enters. The skid's
+# data and the freeze copies stay free, so the copies sit near the units they hold.
+keep_registers_in packer_output {u_packer.g_output_beat* u_packer.isect_valid* u_packer.skid_count* u_packer.skid_read*
+    u_packer.skid_write*} \
     [list $east_edge $south_top $core_x1 $core_y1]
 
 # Pass-through stages in the south band, stage A under the west column and stage B under the east column, each
