@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-LANES ?= 16
+LANES ?= 6
 NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/kalimba_lod

@@ -2,7 +2,7 @@
 module kalimba_lod
   import kl_pkg::*;
 #(
-    parameter int LANES = 16
+    parameter int LANES = 6
 ) (
     input  logic         clk,
     input  logic         cfg_clk,
