@@ -221,6 +221,11 @@ from its reset state again, so that the liveness check cannot reach its goal thr
 free, so a victim is any free slot. Results and ranges of values (rows, depths above 1, displacement values) are
 left to the testbench.
 
+``pipeline.m`` models the tag stage of the first RTL, one cycle from the edge-agreement output to the slot state.
+Timing closure split it into a probe register with the 32 key compares and a lookup a cycle later, with a forward
+for a slot claimed at the same edge. The model has not been brought up to that split, so the forward is covered by
+the testbench's protocol and stall runs and the unit harness of the control path, not by the model check.
+
 Planted faults
 --------------
 
