@@ -187,7 +187,7 @@ bench:
 function:
 	signoff run signoff/kalimba_lod.toml --only $(FUNCTION_CHECKS) --out build/ci/function
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # CI gates of the placed and the routed design, less what signoff/pending lists
 gate-place: $(RESULTS)/3_place.odb

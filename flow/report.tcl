@@ -72,12 +72,23 @@ foreach inst [$block getInsts] {
 puts $out [format "utilization_pct %.1f" [expr {100.0 * ($area + $macro_area) / $core_area}]]
 
 # Endpoints without a constraint and registers without a clock
-with_output_to_variable unconstrained { check_setup -unconstrained_endpoints -no_clock }
+# Scan enable pins, chain heads and scan outputs are left out: the flow bounds scan_en by a delay from an
+# unclocked port, and scan_in and scan_out are false paths in functional mode, all of which the timer lists as
+# unconstrained.
+with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints -no_clock }
 set count 0
-foreach {all number} [regexp -all -inline {There (?:are|is) (\d+) } $unconstrained] {
-    incr count $number
+set scan_pins 0
+foreach line [split $unconstrained "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning:*" $name]} continue
+    if {[string match */SE $name] || [string match */SI $name] || [string match scan_out* $name]} {
+        incr scan_pins
+    } else {
+        incr count
+    }
 }
 puts $out "unconstrained_endpoints $count"
+puts $out "unconstrained_scan_pins $scan_pins"
 
 # Supply pins left open
 set open_supply 0

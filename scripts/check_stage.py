@@ -9,7 +9,7 @@ REPORT_KEYS = {
     "setup_wns_slow", "setup_tns_slow", "hold_wns_slow", "hold_tns_slow",
     "setup_wns_fast", "setup_tns_fast", "hold_wns_fast", "hold_tns_fast",
     "cells", "cell_area_um2", "flops", "buffers", "cells_LVT", "cells_RVT", "cells_SLVT",
-    "utilization_pct", "unconstrained_endpoints", "open_supply_pins", "macros", "illegal_macros",
+    "utilization_pct", "unconstrained_endpoints", "unconstrained_scan_pins", "open_supply_pins", "macros", "illegal_macros",
     "unrouted_nets", "stage", "parasitics",
 }
 
