@@ -62,16 +62,11 @@ def birth_level(level, row, k):
 # Static work split
 
 def default_predecoded_level4(lanes):
-    """Level-4 vertices given to the pre-decoder.
-
-    The first 9 (rows 1 to 4 of level 4) always go to the pre-decoder, so that the level-5 vertices at the start of
-    the stream need no lane result and the second chunk does not wait for the first. Up to 12 go there when that
-    makes the lane stream a whole number of chunks.
-    """
+    """Level-4 vertices given to the pre-decoder, so the lane stream is a whole number of chunks."""
     chunk = 4 * lanes
     lane_work = len(new_vertices(4)) + len(new_vertices(5))
     remainder = lane_work % chunk
-    return remainder if 9 < remainder <= 12 else 9
+    return remainder if remainder <= 12 else 0
 
 
 class Plan:
@@ -213,7 +208,7 @@ class LaneContext:
         self.line1 = False
 
 
-def simulate(lanes, pre_contexts=None, lane_contexts=2, latency=4, staging_latency=2, write_share=0.25,
+def simulate(lanes, pre_contexts=None, lane_contexts=2, latency=3, staging_latency=3, write_share=0.25,
              extra=None, pre_units=None, cycles=6000, warmup=1000, cache_ready=1.0, seed=1, depth_mix=None):
     """Run the decoder for the given cycles; returns throughput figures measured after the warm-up."""
     rng = random.Random(seed)
@@ -233,7 +228,6 @@ def simulate(lanes, pre_contexts=None, lane_contexts=2, latency=4, staging_laten
     responses = []
     packer_events = []
     out_queue = []
-    pack_register = None
     age = 0
     finished = []
     issued_vertices = 0
@@ -244,22 +238,17 @@ def simulate(lanes, pre_contexts=None, lane_contexts=2, latency=4, staging_laten
     for cycle in range(cycles):
         measuring = cycle >= warmup
 
-        # The core and the lanes hold when the pack register is full and the output register and skid were full
-        # at the start of the cycle, since the pack register cannot move then
-        stalled = pack_register is not None and len(out_queue) >= 2
-
         # Output register and skid drain to the cache
         if out_queue and rng.random() < cache_ready:
             depth, last = out_queue.pop(0)
             if last and measuring:
                 finished.append(depth)
 
-        if stalled:
+        # The core and the lanes hold when a chunk's words meet a full skid; a tail or flush transfer just waits
+        skid_full = len(out_queue) >= 2
+        if skid_full and any(e[0] == now and e[2] for e in packer_events):
             stall_cycles += measuring
             continue
-        if pack_register is not None:
-            out_queue.append(pack_register)
-            pack_register = None
 
         # Staging responses in request order: line 0 to a pre-decode context, line 1 to a lane context
         while responses and responses[0][0] <= now:
@@ -310,23 +299,23 @@ def simulate(lanes, pre_contexts=None, lane_contexts=2, latency=4, staging_laten
         if due:
             _, q, _, last = due[0]
             if words:
-                pack_register = (q.depth, last and not plan.tail)
+                out_queue.append((q.depth, last and not plan.tail))
             if last:
                 q.state = "free"
                 q.start = now + 1
                 if plan.tail:
                     q.tail = plan.tail
-        if not words:
+        if not words and not skid_full:
             tails = [q for q in contexts if q.tail]
             flushes = [q for q in contexts if q.state == "flush" and q.start <= now]
             if tails:
                 q = min(tails, key=lambda c: c.age)
                 q.tail -= 1
-                pack_register = (5, q.tail == 0)
+                out_queue.append((5, q.tail == 0))
             elif flushes:
                 q = min(flushes, key=lambda c: c.age)
                 q.flush -= 1
-                pack_register = (q.depth, q.flush == 0)
+                out_queue.append((q.depth, q.flush == 0))
                 if q.flush == 0:
                     q.state = "free"
                     q.start = now + 1
@@ -430,7 +419,7 @@ def main():
     failed = False
     for lanes in range(6, 21):
         r = simulate(lanes, cycles=args.cycles, seed=args.seed)
-        quiet = simulate(lanes, cycles=args.cycles, seed=args.seed, write_share=0.0, staging_latency=1)
+        quiet = simulate(lanes, cycles=args.cycles, seed=args.seed, write_share=0.0, staging_latency=2)
         ok = r["per_lane"] >= 4.0
         failed |= not ok and lanes <= 16
         print(f"{lanes:>5} {r['extra']:>5} {r['chunks']:>6} {r['pre_steps']:>5} {r['vertices_per_cycle']:>11.2f} "
@@ -439,14 +428,13 @@ def main():
     print()
     print("Sensitivity at LANES 16 (microvertices per cycle)")
     rows = [
-        ("chosen: 3 pre-decode and 2 lane contexts, parents after 4 cycles", {}),
-        ("parents usable after 3 cycles", {"latency": 3}),
+        ("chosen: 3 pre-decode and 2 lane contexts, parents after 3 cycles", {}),
+        ("parents usable after 4 cycles", {"latency": 4}),
         ("parents usable after 5 cycles", {"latency": 5}),
         ("2 pre-decode contexts", {"pre_contexts": 2}),
         ("4 pre-decode contexts", {"pre_contexts": 4}),
         ("1 lane context", {"lane_contexts": 1}),
         ("3 lane contexts", {"lane_contexts": 3}),
-        ("4 level-4 vertices in the pre-decoder (second chunk waits for the first)", {"extra": 4}),
         ("no level-4 vertices in the pre-decoder", {"extra": 0}),
         ("staging port lost to L1 writes 50% of cycles", {"write_share": 0.5}),
         ("cache ready 90% of cycles", {"cache_ready": 0.9}),

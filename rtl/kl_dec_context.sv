@@ -6,7 +6,8 @@ module kl_dec_context
   import kl_pkg::*;
   import kl_dec_plan_pkg::*;
 #(
-    parameter int LANES = 16
+    parameter int LANES = 16,
+    parameter int CHUNK_WIDTH = 4
 ) (
     input  logic                                       clk,
     input  logic                                       hold,
@@ -18,14 +19,18 @@ module kl_dec_context
     input  logic [EDGES_WIDTH-1:0]                     load_edges,
     input  logic [(3+pre_count(LANES))*VALUE_BITS-1:0] load_values,
     input  logic [2*LINE0_LEVEL4-1:0]                  load_residual4,
-    input  logic [65:0]                                load_terms,
+    input  logic [2:0]                                 load_shift4,
+    input  logic [7:0]                                 load_bias4,
+    input  logic [2:0]                                 load_shift5,
+    input  logic [7:0]                                 load_bias5,
 
     // Line 1 of the block
     input  logic                                       line1_write,
     input  logic [LINE1_USED-1:0]                      line1_data,
 
-    // Level-4 results of a lane chunk, with a one-hot write select by chunk
-    input  logic [chunks5(LANES)-1:0]                  result_select,
+    // Level-4 results of a lane chunk
+    input  logic                                       result_write,
+    input  logic [CHUNK_WIDTH-1:0]                     result_chunk,
     input  logic [4*LANES*VALUE_BITS-1:0]              result,
 
     output logic [SLOT_WIDTH-1:0]                      slot,
@@ -48,7 +53,8 @@ module kl_dec_context
         drop4[e] <= load_edges[DEPTH_WIDTH * e +: DEPTH_WIDTH] < 3'd4;
         drop5[e] <= load_edges[DEPTH_WIDTH * e +: DEPTH_WIDTH] < 3'd5;
       end
-      terms <= load_terms;
+      for (int r = 0; r < 4; r++) terms[VALUE_BITS * r +: VALUE_BITS] <= term(2'(r), load_shift4, load_bias4);
+      for (int r = 0; r < 2; r++) terms[VALUE_BITS * (4 + r) +: VALUE_BITS] <= term(2'(r), load_shift5, load_bias5);
     end
   end
 
@@ -58,6 +64,13 @@ module kl_dec_context
       residual5 <= line1_data[RESIDUAL5_LSB - LINE_BITS +: LEVEL5_NEW];
     end
   end
+
+  function automatic logic [VALUE_BITS-1:0] term(input logic [1:0] residual, input logic [2:0] shift,
+                                                  input logic [7:0] bias);
+    logic [VALUE_BITS-1:0] sum;
+    sum = VALUE_BITS'(residual) + {{3{bias[7]}}, bias};
+    return sum << shift;
+  endfunction
 
   // Level-4 buffer
   for (genvar e = 0; e < LEVEL4_VALUES; e++) begin : g_entry
@@ -74,7 +87,7 @@ module kl_dec_context
       localparam int SLOT = entry_slot(LANES, e);
 
       always_ff @(posedge clk) begin
-        if (!hold && result_select[CHUNK]) begin
+        if (!hold && result_write && result_chunk == CHUNK_WIDTH'(CHUNK)) begin
           buffer[VALUE_BITS * e +: VALUE_BITS] <= result[VALUE_BITS * SLOT +: VALUE_BITS];
         end
       end

@@ -1,8 +1,7 @@
 // Word packer: builds one cache transfer of up to eight consecutive words.
 // Choices are a depth-5 lane chunk (its results, the level-4 buffer and the words held from earlier chunks), the
-// tail kept after a lattice's last chunk, or one transfer of a lattice below depth 5 read from the buffer. For a
-// depth-5 chunk it also forms the next contents of the context's hold store. Every select is a one-hot register
-// by choice and context, with a copy for each half of a bank's word.
+// tail kept after a lattice's last chunk, or one transfer of a lattice below depth 5 read from the buffer.
+// For a depth-5 chunk it also forms the next contents of the context's hold store.
 module kl_dec_pack
   import kl_pkg::*;
   import kl_dec_plan_pkg::*;
@@ -10,15 +9,11 @@ module kl_dec_pack
     parameter int LANES = 16,
     parameter int SELECT_WIDTH = 5
 ) (
-    input  logic [2*BANKS*2*(chunks5(LANES)+7)-1:0]                select,
-    input  logic [2*chunks5(LANES)-1:0]                            hold_select,
-    input  logic [SELECT_WIDTH-1:0]                                field_select,
-    input  logic [LEVEL4_VALUES*VALUE_BITS-1:0]                    buffer0,
-    input  logic [LEVEL4_VALUES*VALUE_BITS-1:0]                    buffer1,
-    input  logic [hold_words(LANES)*WORD_VALUES*VALUE_BITS-1:0]    hold0,
-    input  logic [hold_words(LANES)*WORD_VALUES*VALUE_BITS-1:0]    hold1,
-    input  logic [tail_store_bits(LANES)-1:0]                      tail0,
-    input  logic [tail_store_bits(LANES)-1:0]                      tail1,
+    input  logic [SELECT_WIDTH-1:0]                                select,
+    input  logic [SELECT_WIDTH-1:0]                                hold_select,
+    input  logic [LEVEL4_VALUES*VALUE_BITS-1:0]                    buffer,
+    input  logic [hold_words(LANES)*WORD_VALUES*VALUE_BITS-1:0]    hold,
+    input  logic [tail_store_bits(LANES)-1:0]                      tail,
     input  logic [4*LANES*VALUE_BITS-1:0]                          result,
     output logic [BANKS*WORD_VALUES*VALUE_BITS-1:0]                data,
     output logic [BANKS-1:0]                                       mask,
@@ -27,6 +22,7 @@ module kl_dec_pack
     output logic [hold_words(LANES)*WORD_VALUES*VALUE_BITS-1:0]    hold_next
 );
 
+  localparam int CHUNK_SLOTS = chunk_size(LANES);
   localparam int CHUNKS = chunks5(LANES);
   localparam int HOLD_VALUES = hold_words(LANES) * WORD_VALUES;
   localparam int TAIL = CHUNKS;
@@ -60,19 +56,7 @@ module kl_dec_pack
     return left > BANKS ? BANKS : left;
   endfunction
 
-  // Sources by context
-  logic [LEVEL4_VALUES*VALUE_BITS-1:0]                 buffer [2];
-  logic [hold_words(LANES)*WORD_VALUES*VALUE_BITS-1:0] hold [2];
-  logic [tail_store_bits(LANES)-1:0]                   tail [2];
-
-  assign buffer[0] = buffer0;
-  assign buffer[1] = buffer1;
-  assign hold[0] = hold0;
-  assign hold[1] = hold1;
-  assign tail[0] = tail0;
-  assign tail[1] = tail1;
-
-  // Transfer fields, from the registered choice
+  // Transfer fields
   logic [BANKS-1:0] mask_by_choice [1 << SELECT_WIDTH];
   logic [2:0]       line_by_choice [1 << SELECT_WIDTH];
   logic [2:0]       split_by_choice [1 << SELECT_WIDTH];
@@ -94,25 +78,24 @@ module kl_dec_pack
     assign split_by_choice[choice] = 3'(FIRST_WORD % BANKS);
   end
 
-  assign mask = mask_by_choice[field_select];
-  assign line = line_by_choice[field_select];
-  assign split = split_by_choice[field_select];
+  assign mask = mask_by_choice[select];
+  assign line = line_by_choice[select];
+  assign split = split_by_choice[select];
 
   // Word data, by bank and value
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     for (genvar v = 0; v < WORD_VALUES; v++) begin : g_value
-      logic [VALUE_BITS-1:0] value_by_choice [CHOICES];
+      logic [VALUE_BITS-1:0] value_by_choice [1 << SELECT_WIDTH];
+
+      for (genvar choice = CHOICES; choice < (1 << SELECT_WIDTH); choice++) begin : g_spare
+        assign value_by_choice[choice] = '0;
+      end
 
       for (genvar choice = 0; choice < CHOICES; choice++) begin : g_choice
         localparam int FIRST_WORD = choice_first(choice);
         localparam int OFFSET = (b - FIRST_WORD % BANKS + BANKS) % BANKS;
         localparam int WORD = FIRST_WORD + OFFSET;
         localparam int VERTEX = WORD * WORD_VALUES + v;
-        localparam int BIT = 2 * CHOICES * (2 * b + (v < WORD_VALUES / 2 ? 0 : 1)) + 2 * choice;
-
-        logic [1:0] selected;
-
-        assign selected = select[BIT +: 2];
 
         if (OFFSET >= choice_words(choice)) begin : g_unused
           assign value_by_choice[choice] = '0;
@@ -123,48 +106,40 @@ module kl_dec_pack
               VERTEX - WORD_VALUES * (int'(FIRST[8*(choice-1) +: 8]) + int'(SENT[8*(choice-1) +: 8]));
 
           if (KIND == FROM_RESULT) begin : g_result
-            assign value_by_choice[choice] = {VALUE_BITS{selected[0] | selected[1]}}
-                & result[VALUE_BITS * INDEX +: VALUE_BITS];
+            assign value_by_choice[choice] = result[VALUE_BITS * INDEX +: VALUE_BITS];
           end else if (KIND == FROM_BUFFER) begin : g_buffer
-            assign value_by_choice[choice] = ({VALUE_BITS{selected[0]}} & buffer[0][VALUE_BITS * INDEX +: VALUE_BITS])
-                | ({VALUE_BITS{selected[1]}} & buffer[1][VALUE_BITS * INDEX +: VALUE_BITS]);
+            assign value_by_choice[choice] = buffer[VALUE_BITS * INDEX +: VALUE_BITS];
           end else if (KIND == FROM_HOLD) begin : g_hold
-            assign value_by_choice[choice] = ({VALUE_BITS{selected[0]}} & hold[0][VALUE_BITS * HELD +: VALUE_BITS])
-                | ({VALUE_BITS{selected[1]}} & hold[1][VALUE_BITS * HELD +: VALUE_BITS]);
+            assign value_by_choice[choice] = hold[VALUE_BITS * HELD +: VALUE_BITS];
           end else begin : g_none
             assign value_by_choice[choice] = '0;
           end
         end else if (choice == TAIL) begin : g_tail
-          localparam int HELD = VERTEX - WORD_VALUES * TAIL_FIRST;
-          assign value_by_choice[choice] = ({VALUE_BITS{selected[0]}} & tail[0][VALUE_BITS * HELD +: VALUE_BITS])
-              | ({VALUE_BITS{selected[1]}} & tail[1][VALUE_BITS * HELD +: VALUE_BITS]);
+          assign value_by_choice[choice] = tail[VALUE_BITS * (VERTEX - WORD_VALUES * TAIL_FIRST) +: VALUE_BITS];
         end else begin : g_flush
           localparam int DEPTH = flush_depth(choice - FLUSH);
 
           if (VERTEX < vertex_count(DEPTH)) begin : g_vertex
             localparam int ROW = index_row(VERTEX);
             localparam int ENTRY = level4_index(DEPTH, ROW, VERTEX - row_start(ROW));
-            assign value_by_choice[choice] = ({VALUE_BITS{selected[0]}} & buffer[0][VALUE_BITS * ENTRY +: VALUE_BITS])
-                | ({VALUE_BITS{selected[1]}} & buffer[1][VALUE_BITS * ENTRY +: VALUE_BITS]);
+            assign value_by_choice[choice] = buffer[VALUE_BITS * ENTRY +: VALUE_BITS];
           end else begin : g_pad
             assign value_by_choice[choice] = '0;
           end
         end
       end
 
-      always_comb begin
-        data[VALUE_BITS * (WORD_VALUES * b + v) +: VALUE_BITS] = '0;
-        for (int choice = 0; choice < CHOICES; choice++) begin
-          data[VALUE_BITS * (WORD_VALUES * b + v) +: VALUE_BITS] = data[VALUE_BITS * (WORD_VALUES * b + v) +: VALUE_BITS]
-              | value_by_choice[choice];
-        end
-      end
+      assign data[VALUE_BITS * (WORD_VALUES * b + v) +: VALUE_BITS] = value_by_choice[select];
     end
   end
 
-  // Hold store after the depth-5 chunk in the packer: words from the first one not yet sent
+  // Hold store after the depth-5 chunk hold_select: words from the first one not yet sent
   for (genvar h = 0; h < HOLD_VALUES; h++) begin : g_hold
-    logic [VALUE_BITS-1:0] value_by_chunk [CHUNKS];
+    logic [VALUE_BITS-1:0] value_by_chunk [1 << SELECT_WIDTH];
+
+    for (genvar c = CHUNKS; c < (1 << SELECT_WIDTH); c++) begin : g_other
+      assign value_by_chunk[c] = '0;
+    end
 
     for (genvar c = 0; c < CHUNKS; c++) begin : g_chunk
       localparam int HOLD_FIRST = int'(FIRST[8*c +: 8]) + int'(SENT[8*c +: 8]);
@@ -174,29 +149,18 @@ module kl_dec_pack
       localparam int HELD = c == 0 ? 0 :
           VERTEX - WORD_VALUES * (int'(FIRST[8*(c-1) +: 8]) + int'(SENT[8*(c-1) +: 8]));
 
-      logic [1:0] selected;
-
-      assign selected = hold_select[2 * c +: 2];
-
       if (KIND == FROM_RESULT) begin : g_result
-        assign value_by_chunk[c] = {VALUE_BITS{selected[0] | selected[1]}} & result[VALUE_BITS * INDEX +: VALUE_BITS];
+        assign value_by_chunk[c] = result[VALUE_BITS * INDEX +: VALUE_BITS];
       end else if (KIND == FROM_BUFFER) begin : g_buffer
-        assign value_by_chunk[c] = ({VALUE_BITS{selected[0]}} & buffer[0][VALUE_BITS * INDEX +: VALUE_BITS])
-            | ({VALUE_BITS{selected[1]}} & buffer[1][VALUE_BITS * INDEX +: VALUE_BITS]);
+        assign value_by_chunk[c] = buffer[VALUE_BITS * INDEX +: VALUE_BITS];
       end else if (KIND == FROM_HOLD) begin : g_hold
-        assign value_by_chunk[c] = ({VALUE_BITS{selected[0]}} & hold[0][VALUE_BITS * HELD +: VALUE_BITS])
-            | ({VALUE_BITS{selected[1]}} & hold[1][VALUE_BITS * HELD +: VALUE_BITS]);
+        assign value_by_chunk[c] = hold[VALUE_BITS * HELD +: VALUE_BITS];
       end else begin : g_none
         assign value_by_chunk[c] = '0;
       end
     end
 
-    always_comb begin
-      hold_next[VALUE_BITS * h +: VALUE_BITS] = '0;
-      for (int c = 0; c < CHUNKS; c++) begin
-        hold_next[VALUE_BITS * h +: VALUE_BITS] = hold_next[VALUE_BITS * h +: VALUE_BITS] | value_by_chunk[c];
-      end
-    end
+    assign hold_next[VALUE_BITS * h +: VALUE_BITS] = value_by_chunk[hold_select];
   end
 
 endmodule

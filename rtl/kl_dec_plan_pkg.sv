@@ -134,13 +134,11 @@ package kl_dec_plan_pkg;
     return 4 * lanes;
   endfunction
 
-  // Level-4 vertices that the pre-decoder takes. The first 9 (rows 1 to 4) are always taken, so that the first
-  // level-5 vertices of the stream need no lane result and the second chunk does not wait for the first. Up to 12
-  // are taken when that makes the lane work a whole number of chunks.
+  // Level-4 vertices that the pre-decoder takes, so that the lane work is a whole number of chunks
   function automatic int extra_level4(input int lanes);
     int remainder;
     remainder = (LEVEL4_NEW + LEVEL5_NEW) % chunk_size(lanes);
-    return remainder > 9 && remainder <= 12 ? remainder : 9;
+    return remainder <= 12 ? remainder : 0;
   endfunction
 
   function automatic int stream4(input int lanes);
@@ -528,37 +526,6 @@ package kl_dec_plan_pkg;
       if (carry > most) most = carry;
     end
     return most + 1;
-  endfunction
-
-  // Vertex arithmetic. A new vertex is ((p0 + p1 + 1) >> 1) + t modulo 2^11, which equals bits 11:1 of
-  // p0 + p1 + 2t + 1. The operands are reduced to a sum row and a carry row here, and kl_dec_vertex adds the rows.
-  function automatic logic [23:0] vertex_rows(input logic [10:0] parent0, input logic [10:0] parent1,
-                                              input logic [10:0] term);
-    logic [11:0] a;
-    logic [11:0] b;
-    logic [11:0] c;
-    logic [11:0] sum;
-    logic [11:0] carry;
-    a = {1'b0, parent0};
-    b = {1'b0, parent1};
-    c = {term, 1'b1};
-    sum = a ^ b ^ c;
-    carry = {(a[10:0] & b[10:0]) | (a[10:0] & c[10:0]) | (b[10:0] & c[10:0]), 1'b0};
-    return {carry, sum};
-  endfunction
-
-  // The same with two terms (t0 + t1), as the pre-decoder adds the shifted residual and the shifted bias apart
-  function automatic logic [23:0] vertex_rows2(input logic [10:0] parent0, input logic [10:0] parent1,
-                                               input logic [10:0] term0, input logic [10:0] term1);
-    logic [23:0] first;
-    logic [11:0] c;
-    logic [11:0] sum;
-    logic [11:0] carry;
-    first = vertex_rows(parent0, parent1, term0);
-    c = {term1, 1'b0};
-    sum = first[11:0] ^ first[23:12] ^ c;
-    carry = {(first[10:0] & first[22:12]) | (first[10:0] & c[10:0]) | (first[22:12] & c[10:0]), 1'b0};
-    return {carry, sum};
   endfunction
 
   // Source of a packed value

@@ -1,9 +1,9 @@
 // Pre-decode contexts, the pre-decoder and the staging read port.
 // A started lattice takes a free context, which reads line 0 of its block from staging and then waits for one of
 // the pre-decoder's two threads. Line 1 is read later by the lane context that takes the lattice. The threads run
-// on alternate cycles, so each step sees the results of the thread's previous step. A step gathers parents and
-// shifted residual and bias terms in one cycle and adds in the next. The stepping context and step are chosen a
-// cycle ahead into one-hot registers, and so is the finished context offered to the lane contexts.
+// on alternate cycles, so each step sees the results of the thread's previous step. A step gathers parents for the
+// vertex units in one cycle and adds in the next.
+// A finished context offers its level-0 to level-3 values, residuals and level settings to the lane contexts.
 module kl_dec_pre
   import kl_pkg::*;
   import kl_dec_plan_pkg::*;
@@ -32,11 +32,9 @@ module kl_dec_pre
 
     // Line-1 reads of the lane contexts, answered on lane_response
     input  logic [1:0]                   lane_read_valid,
-    input  logic [1:0]                   lane_read_load,
     input  logic [2*SLOT_WIDTH-1:0]      lane_read_slot,
     output logic [1:0]                   lane_read_taken,
     output logic [1:0]                   lane_response,
-    output logic [1:0]                   lane_write,
 
     // Finished lattice to a lane context
     output logic                                   done_valid,
@@ -46,7 +44,10 @@ module kl_dec_pre
     output logic [EDGES_WIDTH-1:0]                 done_edges,
     output logic [(3+pre_count(LANES))*VALUE_BITS-1:0] done_values,
     output logic [2*LINE0_LEVEL4-1:0]              done_residual4,
-    output logic [65:0]                            done_terms
+    output logic [2:0]                             done_shift4,
+    output logic [7:0]                             done_bias4,
+    output logic [2:0]                             done_shift5,
+    output logic [7:0]                             done_bias5
 );
 
   localparam int CONTEXTS = pre_contexts(LANES);
@@ -55,6 +56,7 @@ module kl_dec_pre
   localparam int VALUES = 3 + ITEMS;
   localparam int STEPS = pre_steps(LANES);
   localparam int STEP_WIDTH = $clog2(STEPS + 1);
+  localparam int STEP_CHOICES = 1 << STEP_WIDTH;
   localparam int CONTEXT_WIDTH = $clog2(CONTEXTS);
 
   typedef enum logic [2:0] {
@@ -75,21 +77,15 @@ module kl_dec_pre
   logic [LINE_BITS-1:0]   block [CONTEXTS];
   logic [VALUE_BITS-1:0]  items [CONTEXTS][ITEMS];
 
-  // Oldest context among those flagged, one-hot
-  function automatic logic [CONTEXTS-1:0] oldest(input logic [CONTEXTS-1:0] flags,
-                                                 input logic [CONTEXTS-1:0] order [CONTEXTS]);
-    logic [CONTEXTS-1:0] pick;
+  // Oldest context among those flagged
+  function automatic logic [CONTEXT_WIDTH-1:0] oldest(input logic [CONTEXTS-1:0] flags,
+                                                      input logic [CONTEXTS-1:0] order [CONTEXTS]);
+    logic [CONTEXT_WIDTH-1:0] pick;
+    pick = '0;
     for (int i = 0; i < CONTEXTS; i++) begin
-      pick[i] = flags[i] && (order[i] & flags) == (flags & ~(CONTEXTS'(1) << i));
+      if (flags[i] && (order[i] & flags) == (flags & ~(CONTEXTS'(1) << i))) pick = CONTEXT_WIDTH'(i);
     end
     return pick;
-  endfunction
-
-  function automatic logic [CONTEXT_WIDTH-1:0] encode(input logic [CONTEXTS-1:0] onehot);
-    logic [CONTEXT_WIDTH-1:0] index;
-    index = '0;
-    for (int i = 0; i < CONTEXTS; i++) if (onehot[i]) index = index | CONTEXT_WIDTH'(i);
-    return index;
   endfunction
 
   logic [CONTEXTS-1:0] is_free;
@@ -107,7 +103,7 @@ module kl_dec_pre
   end
 
   // Start
-  logic                     start_fire;
+  logic                   start_fire;
   logic [CONTEXT_WIDTH-1:0] start_index;
 
   always_comb begin
@@ -132,8 +128,7 @@ module kl_dec_pre
   logic [1:0]               read_put;
   logic [1:0]               read_get;
   logic [2:0]               read_count;
-  logic [CONTEXTS-1:0]      read_pick;
-  logic [SLOT_WIDTH-1:0]    read_slot;
+  logic [CONTEXT_WIDTH-1:0] read_index;
   logic                     read_for_lane;
   logic                     lane_index;
   logic                     read_fire;
@@ -141,29 +136,16 @@ module kl_dec_pre
   logic                     response_fire;
   logic                     response_lane;
   logic [CONTEXT_WIDTH-1:0] response_index;
-  logic [CONTEXTS-1:0]      line0_in;
 
-  assign read_pick = oldest(wants_read, older);
-  // A lane context's read waiting in its register goes first, then a pre-decode context's read, then the read of a
-  // lane context loaded in this cycle, which otherwise waits in its register. That keeps the transfer off the
-  // pre-decode contexts' read state.
-  logic read_for_load;
-
-  assign read_for_load = lane_read_valid == '0 && wants_read == '0 && lane_read_load != '0;
-  assign read_for_lane = lane_read_valid != '0 || read_for_load;
-  assign lane_index = lane_read_valid != '0 ? !lane_read_valid[0] : !lane_read_load[0];
+  assign read_index = oldest(wants_read, older);
+  assign read_for_lane = lane_read_valid != '0;
+  assign lane_index = !lane_read_valid[0];
   assign stg_rd_valid = request_valid && !stall;
   assign stg_rd_addr = request_addr;
   assign read_fire = stg_rd_valid && stg_rd_ready;
-  // The request register loads only while empty, so stg_rd_ready reaches only the valid bit and the read queue
-  assign request_load = !request_valid && (lane_read_valid != '0 || wants_read != '0 || lane_read_load != '0)
-      && read_count < 3'(OUTSTANDING);
+  assign request_load = (!request_valid || read_fire) && (read_for_lane || wants_read != '0)
+      && read_count + 3'(request_valid) < 3'(OUTSTANDING);
   assign lane_read_taken = {2{request_load && read_for_lane}} & {lane_index, !lane_index};
-
-  always_comb begin
-    read_slot = '0;
-    for (int i = 0; i < CONTEXTS; i++) read_slot = read_slot | ({SLOT_WIDTH{read_pick[i]}} & slot[i]);
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -177,9 +159,9 @@ module kl_dec_pre
   always_ff @(posedge clk) begin
     if (!hold && request_load) begin
       request_lane <= read_for_lane;
-      request_owner <= read_for_lane ? CONTEXT_WIDTH'(lane_index) : encode(read_pick);
+      request_owner <= read_for_lane ? CONTEXT_WIDTH'(lane_index) : read_index;
       request_addr <= read_for_lane ? {2'b00, lane_read_slot[SLOT_WIDTH * lane_index +: SLOT_WIDTH], 1'b1}
-                                    : {2'b00, read_slot, 1'b0};
+                                    : {2'b00, slot[read_index], 1'b0};
     end
   end
 
@@ -188,19 +170,6 @@ module kl_dec_pre
   assign response_lane = read_lane[read_get];
   assign response_index = read_owner[read_get];
   assign lane_response = {2{response_fire && response_lane}} & {response_index[0], !response_index[0]};
-
-  // The line registers load in every cycle in which the next response is due, whether or not it comes, so their
-  // enables come from flops alone. A register loaded early is not yet read, and the answer overwrites it.
-  logic [CONTEXTS-1:0] line0_write;
-  logic                response_due;
-
-  assign response_due = !hold && read_count != '0;
-  assign lane_write = {2{response_due && response_lane}} & {response_index[0], !response_index[0]};
-
-  for (genvar i = 0; i < CONTEXTS; i++) begin : g_line0
-    assign line0_in[i] = response_fire && !response_lane && response_index == CONTEXT_WIDTH'(i);
-    assign line0_write[i] = response_due && !response_lane && response_index == CONTEXT_WIDTH'(i);
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -221,186 +190,133 @@ module kl_dec_pre
     end
   end
 
-  // Pre-decoder threads. The step of the next cycle belongs to the other thread, whose registers do not change in
-  // this cycle, so it is chosen now: that thread's next step, or step 0 of the oldest context that will be waiting.
-  logic                     parity;
-  logic [1:0]               thread_busy;
-  logic [CONTEXTS-1:0]      thread_context [2];
-  logic [STEP_WIDTH-1:0]    thread_step [2];
-  logic                     step_valid;
-  logic                     step_claim;
-  logic [CONTEXTS-1:0]      step_context;
-  logic [STEP_WIDTH-1:0]    step_number;
-  logic [STEPS-1:0]         step_select;
-  logic                     step_last;
-  logic [CONTEXTS-1:0]      waiting_next;
-  logic [CONTEXTS-1:0]      claim_next;
-  logic                     other_busy;
+  // Pre-decoder threads
+  logic                   parity;
+  logic [1:0]             thread_busy;
+  logic [CONTEXT_WIDTH-1:0] thread_context [2];
+  logic [STEP_WIDTH-1:0]  thread_step [2];
+  logic                   claim;
+  logic [CONTEXT_WIDTH-1:0] claim_index;
+  logic                   step_valid;
+  logic [CONTEXT_WIDTH-1:0] step_context;
+  logic [STEP_WIDTH-1:0]  step_number;
+  logic                   step_last;
 
+  assign claim_index = oldest(is_waiting, older);
+  assign claim = !thread_busy[parity] && is_waiting != '0;
+  assign step_valid = thread_busy[parity] || claim;
+  assign step_context = thread_busy[parity] ? thread_context[parity] : claim_index;
+  assign step_number = thread_busy[parity] ? thread_step[parity] : '0;
   assign step_last = step_number == STEP_WIDTH'(STEPS - 1);
-  assign waiting_next = (is_waiting & ~({CONTEXTS{step_valid && step_claim}} & step_context)) | line0_in;
-  assign claim_next = oldest(waiting_next, older);
-  assign other_busy = thread_busy[!parity];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       parity <= 1'b0;
       thread_busy <= '0;
-      step_valid <= 1'b0;
     end else if (!hold) begin
       parity <= !parity;
-      if (step_valid) thread_busy[parity] <= !step_last;
-      step_valid <= other_busy || waiting_next != '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!hold) begin
       if (step_valid) begin
+        thread_busy[parity] <= !step_last;
         thread_context[parity] <= step_context;
         thread_step[parity] <= step_number + 1'b1;
       end
-      step_claim <= !other_busy;
-      step_context <= other_busy ? thread_context[!parity] : claim_next;
-      step_number <= other_busy ? thread_step[!parity] : '0;
-      for (int s = 0; s < STEPS; s++) begin
-        step_select[s] <= other_busy ? thread_step[!parity] == STEP_WIDTH'(s) : s == 0;
-      end
     end
   end
 
-  // Step gather. Each unit has its own one-hot pick by context and step, so a pick register drives only the
-  // multiplexers of one unit.
-  localparam int PICKS = CONTEXTS * STEPS;
+  // Step gather from the stepping context
+  logic [VALUE_BITS-1:0]  values [VALUES];
+  logic [LINE_BITS-1:0]   step_block;
+  logic [EDGES_WIDTH-1:0] step_edges;
 
-  logic [PICKS-1:0] unit_pick [UNITS];
+  assign step_block = block[step_context];
+  assign step_edges = edges[step_context];
 
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      for (int u = 0; u < UNITS; u++) begin
-        for (int i = 0; i < CONTEXTS; i++) begin
-          for (int s = 0; s < STEPS; s++) begin
-            unit_pick[u][STEPS * i + s] <= (other_busy ? thread_context[!parity][i] : claim_next[i])
-                && (other_busy ? thread_step[!parity] == STEP_WIDTH'(s) : s == 0);
-          end
-        end
-      end
-    end
+  always_comb begin
+    values[0] = step_block[10:0];
+    values[1] = step_block[21:11];
+    values[2] = step_block[32:22];
+    for (int i = 0; i < ITEMS; i++) values[3 + i] = items[step_context][i];
   end
 
   logic [VALUE_BITS-1:0] gather_parent0 [UNITS];
   logic [VALUE_BITS-1:0] gather_parent1 [UNITS];
-  logic [VALUE_BITS-1:0] gather_residual_term [UNITS];
-  logic [VALUE_BITS-1:0] gather_bias_term [UNITS];
+  logic [7:0]            gather_residual [UNITS];
+  logic [7:0]            gather_bias [UNITS];
+  logic [2:0]            gather_shift [UNITS];
+  logic                  gather_drop [UNITS];
 
   for (genvar u = 0; u < UNITS; u++) begin : g_gather
-    logic [PICKS-1:0]      parent0_column [VALUE_BITS];
-    logic [PICKS-1:0]      parent1_column [VALUE_BITS];
-    logic [PICKS-1:0]      residual_column [8];
-    logic [PICKS-1:0]      bias_column [8];
-    logic [PICKS-1:0]      shift_column [3];
-    logic [PICKS-1:0]      drop_column;
-    logic [VALUE_BITS-1:0] parent0;
-    logic [VALUE_BITS-1:0] parent1;
+    logic [VALUE_BITS-1:0] parent0_by_step [STEP_CHOICES];
+    logic [VALUE_BITS-1:0] parent1_by_step [STEP_CHOICES];
+    logic [7:0]            residual_by_step [STEP_CHOICES];
+    logic [2:0]            level_by_step [STEP_CHOICES];
+    logic                  drop_by_step [STEP_CHOICES];
     logic [7:0]            residual;
+    logic [2:0]            level;
     logic [7:0]            bias;
     logic [2:0]            shift;
-    logic                  drop;
 
-    for (genvar i = 0; i < CONTEXTS; i++) begin : g_context
-      for (genvar s = 0; s < STEPS; s++) begin : g_step
-        localparam int ITEM = pre_item(LANES, s, u);
-        localparam int K = STEPS * i + s;
+    for (genvar s = 0; s < STEP_CHOICES; s++) begin : g_step
+      localparam int ITEM = s < STEPS ? pre_item(LANES, s, u) : SOURCE_NONE;
 
-        if (ITEM == SOURCE_NONE) begin : g_idle
-          for (genvar b = 0; b < VALUE_BITS; b++) begin : g_value_bit
-            assign parent0_column[b][K] = 1'b0;
-            assign parent1_column[b][K] = 1'b0;
-          end
-          for (genvar b = 0; b < 8; b++) begin : g_byte_bit
-            assign residual_column[b][K] = 1'b0;
-            assign bias_column[b][K] = 1'b0;
-          end
-          for (genvar b = 0; b < 3; b++) begin : g_shift_bit
-            assign shift_column[b][K] = 1'b0;
-          end
-          assign drop_column[K] = 1'b1;
-        end else begin : g_item
-          localparam int LEVEL = pre_level(ITEM);
-          localparam int EDGE = pre_edge(ITEM);
-          localparam int WIDTH = residual_width(LEVEL);
+      if (ITEM == SOURCE_NONE) begin : g_idle
+        assign parent0_by_step[s] = '0;
+        assign parent1_by_step[s] = '0;
+        assign residual_by_step[s] = '0;
+        assign level_by_step[s] = 3'd1;
+        assign drop_by_step[s] = 1'b1;
+      end else begin : g_item
+        localparam int LEVEL = pre_level(ITEM);
+        localparam int EDGE = pre_edge(ITEM);
 
-          logic [VALUE_BITS-1:0] parent0_value;
-          logic [VALUE_BITS-1:0] parent1_value;
+        assign parent0_by_step[s] = values[pre_parent(ITEM, 0)];
+        assign parent1_by_step[s] = values[pre_parent(ITEM, 1)];
+        assign residual_by_step[s] = 8'(step_block[pre_residual_bit(ITEM) +: residual_width(LEVEL)]);
+        assign level_by_step[s] = 3'(LEVEL);
 
-          // Value v of a context is anchor v of its block for v below 3, else result v - 3 of an earlier step
-          if (pre_parent(ITEM, 0) < 3) begin : g_anchor0
-            assign parent0_value = block[i][VALUE_BITS * pre_parent(ITEM, 0) +: VALUE_BITS];
-          end else begin : g_result0
-            assign parent0_value = items[i][pre_parent(ITEM, 0) - 3];
-          end
-          if (pre_parent(ITEM, 1) < 3) begin : g_anchor1
-            assign parent1_value = block[i][VALUE_BITS * pre_parent(ITEM, 1) +: VALUE_BITS];
-          end else begin : g_result1
-            assign parent1_value = items[i][pre_parent(ITEM, 1) - 3];
-          end
-
-          for (genvar b = 0; b < VALUE_BITS; b++) begin : g_value_bit
-            assign parent0_column[b][K] = parent0_value[b];
-            assign parent1_column[b][K] = parent1_value[b];
-          end
-          for (genvar b = 0; b < 8; b++) begin : g_byte_bit
-            if (b < WIDTH) begin : g_used
-              assign residual_column[b][K] = block[i][pre_residual_bit(ITEM) + b];
-            end else begin : g_zero
-              assign residual_column[b][K] = 1'b0;
-            end
-            assign bias_column[b][K] = block[i][BIAS_LSB + LEVEL_STRIDE * (LEVEL - 1) + b];
-          end
-          for (genvar b = 0; b < 3; b++) begin : g_shift_bit
-            assign shift_column[b][K] = block[i][SHIFT_LSB + LEVEL_STRIDE * (LEVEL - 1) + b];
-          end
-
-          if (EDGE == EDGE_NONE) begin : g_inside
-            assign drop_column[K] = 1'b0;
-          end else begin : g_edge
-            assign drop_column[K] = edges[i][DEPTH_WIDTH * EDGE +: DEPTH_WIDTH] < DEPTH_WIDTH'(LEVEL);
-          end
+        if (EDGE == EDGE_NONE) begin : g_inside
+          assign drop_by_step[s] = 1'b0;
+        end else begin : g_edge
+          assign drop_by_step[s] = step_edges[DEPTH_WIDTH * EDGE +: DEPTH_WIDTH] < DEPTH_WIDTH'(LEVEL);
         end
       end
     end
 
-    for (genvar b = 0; b < VALUE_BITS; b++) begin : g_value_bit
-      assign parent0[b] = |(unit_pick[u] & parent0_column[b]);
-      assign parent1[b] = |(unit_pick[u] & parent1_column[b]);
-    end
-    for (genvar b = 0; b < 8; b++) begin : g_byte_bit
-      assign residual[b] = |(unit_pick[u] & residual_column[b]);
-      assign bias[b] = |(unit_pick[u] & bias_column[b]);
-    end
-    for (genvar b = 0; b < 3; b++) begin : g_shift_bit
-      assign shift[b] = |(unit_pick[u] & shift_column[b]);
-    end
-    assign drop = |(unit_pick[u] & drop_column);
+    // Residual, bias and shift of the unit's vertex; the term is formed in the add stage
+    assign residual = residual_by_step[step_number];
+    assign level = level_by_step[step_number];
 
-    // ((r + bias) << shift) modulo 2^11 is (r << shift) + (bias << shift), with r unsigned and the bias
-    // sign-extended, so both terms are shifted here and added to the parents in the add stage
-    assign gather_parent0[u] = parent0;
-    assign gather_parent1[u] = parent1;
-    assign gather_residual_term[u] = drop ? '0 : VALUE_BITS'({3'b000, residual} << shift);
-    assign gather_bias_term[u] = drop ? '0 : VALUE_BITS'({{3{bias[7]}}, bias} << shift);
+    always_comb begin
+      bias = '0;
+      shift = '0;
+      for (int l = 1; l <= 4; l++) begin
+        if (level == 3'(l)) begin
+          bias = step_block[BIAS_LSB + LEVEL_STRIDE * (l - 1) +: 8];
+          shift = step_block[SHIFT_LSB + LEVEL_STRIDE * (l - 1) +: 3];
+        end
+      end
+    end
+
+    assign gather_parent0[u] = parent0_by_step[step_number];
+    assign gather_parent1[u] = parent1_by_step[step_number];
+    assign gather_residual[u] = residual;
+    assign gather_bias[u] = bias;
+    assign gather_shift[u] = shift;
+    assign gather_drop[u] = drop_by_step[step_number];
   end
 
   // Add stage
-  logic                  add_valid;
-  logic                  add_last;
-  logic [CONTEXTS-1:0]   add_context;
-  logic [STEPS-1:0]      add_step;
-  logic [VALUE_BITS-1:0] add_parent0 [UNITS];
-  logic [VALUE_BITS-1:0] add_parent1 [UNITS];
-  logic [VALUE_BITS-1:0] add_residual_term [UNITS];
-  logic [VALUE_BITS-1:0] add_bias_term [UNITS];
-  logic [VALUE_BITS-1:0] add_value [UNITS];
+  logic                   add_valid;
+  logic                   add_last;
+  logic [CONTEXT_WIDTH-1:0] add_context;
+  logic [STEP_WIDTH-1:0]  add_step;
+  logic [VALUE_BITS-1:0]  add_parent0 [UNITS];
+  logic [VALUE_BITS-1:0]  add_parent1 [UNITS];
+  logic [7:0]             add_residual [UNITS];
+  logic [7:0]             add_bias [UNITS];
+  logic [2:0]             add_shift [UNITS];
+  logic                   add_drop [UNITS];
+  logic [VALUE_BITS-1:0]  add_value [UNITS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -414,22 +330,27 @@ module kl_dec_pre
     if (!hold) begin
       add_last <= step_last;
       add_context <= step_context;
-      add_step <= step_select;
+      add_step <= step_number;
       add_parent0 <= gather_parent0;
       add_parent1 <= gather_parent1;
-      add_residual_term <= gather_residual_term;
-      add_bias_term <= gather_bias_term;
+      add_residual <= gather_residual;
+      add_bias <= gather_bias;
+      add_shift <= gather_shift;
+      add_drop <= gather_drop;
     end
   end
 
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
-    logic [23:0] vertex;
+    logic [VALUE_BITS-1:0] sum;
+    logic [VALUE_BITS-1:0] term;
 
-    assign vertex = vertex_rows2(add_parent0[u], add_parent1[u], add_residual_term[u], add_bias_term[u]);
+    assign sum = VALUE_BITS'(add_residual[u]) + {{3{add_bias[u][7]}}, add_bias[u]};
+    assign term = add_drop[u] ? '0 : sum << add_shift[u];
 
     kl_dec_vertex u_vertex (
-        .row_sum(vertex[11:0]),
-        .row_carry(vertex[23:12]),
+        .parent0(add_parent0[u]),
+        .parent1(add_parent1[u]),
+        .term(term),
         .value(add_value[u])
     );
   end
@@ -442,7 +363,7 @@ module kl_dec_pre
 
         if (ITEM != SOURCE_NONE) begin : g_item
           always_ff @(posedge clk) begin
-            if (!hold && add_valid && add_context[c] && add_step[s]) begin
+            if (!hold && add_valid && add_context == CONTEXT_WIDTH'(c) && add_step == STEP_WIDTH'(s)) begin
               items[c][ITEM] <= add_value[u];
             end
           end
@@ -451,85 +372,26 @@ module kl_dec_pre
     end
   end
 
-  // Residual terms of levels 4 and 5 for the lanes, ((r + bias) << shift) modulo 2^11 for r = 0 to 3 of level 4
-  // and r = 0 to 1 of level 5. They follow the block register a cycle later, long before the context finishes.
-  logic [65:0] terms [CONTEXTS];
+  // Offer of the oldest finished context
+  logic [CONTEXT_WIDTH-1:0] done_index;
 
-  function automatic logic [VALUE_BITS-1:0] term(input logic [1:0] residual, input logic [2:0] shift,
-                                                  input logic [7:0] bias);
-    logic [VALUE_BITS-1:0] sum;
-    sum = VALUE_BITS'(residual) + {{3{bias[7]}}, bias};
-    return sum << shift;
-  endfunction
-
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      for (int i = 0; i < CONTEXTS; i++) begin
-        for (int r = 0; r < 4; r++) begin
-          terms[i][VALUE_BITS * r +: VALUE_BITS] <= term(2'(r), block[i][SHIFT_LSB + 3 * LEVEL_STRIDE +: 3],
-                                                         block[i][BIAS_LSB + 3 * LEVEL_STRIDE +: 8]);
-        end
-        for (int r = 0; r < 2; r++) begin
-          terms[i][VALUE_BITS * (4 + r) +: VALUE_BITS] <= term(2'(r), block[i][SHIFT_LSB + 4 * LEVEL_STRIDE +: 3],
-                                                               block[i][BIAS_LSB + 4 * LEVEL_STRIDE +: 8]);
-        end
-      end
-    end
-  end
-
-  // Offer of the oldest finished context, chosen a cycle ahead from the contexts that will be finished. The
-  // offer's multiplexers take about 800 bits, so the offer register has a copy for each group of them.
-  localparam int OFFER_COPIES = 16;
-
-  logic [CONTEXTS-1:0] offer;
-  logic [CONTEXTS-1:0] offer_copy [OFFER_COPIES];
-  logic [CONTEXTS-1:0] done_next;
-
-  assign done_next = (is_done & ~({CONTEXTS{done_take}} & offer)) | ({CONTEXTS{add_valid && add_last}} & add_context);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      offer <= '0;
-    end else if (!hold) begin
-      offer <= oldest(done_next, older);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      for (int k = 0; k < OFFER_COPIES; k++) offer_copy[k] <= oldest(done_next, older);
-    end
-  end
-
-  assign done_valid = offer != '0;
+  assign done_index = oldest(is_done, older);
+  assign done_valid = is_done != '0;
+  assign done_slot = slot[done_index];
+  assign done_depth = depth[done_index];
+  assign done_edges = edges[done_index];
+  assign done_residual4 = block[done_index][RESIDUAL4_LSB +: 2 * LINE0_LEVEL4];
+  assign done_shift4 = block[done_index][SHIFT_LSB + 3 * LEVEL_STRIDE +: 3];
+  assign done_bias4 = block[done_index][BIAS_LSB + 3 * LEVEL_STRIDE +: 8];
+  assign done_shift5 = block[done_index][SHIFT_LSB + 4 * LEVEL_STRIDE +: 3];
+  assign done_bias5 = block[done_index][BIAS_LSB + 4 * LEVEL_STRIDE +: 8];
 
   always_comb begin
-    logic [LINE_BITS-1:0] offer_block;
-    offer_block = '0;
-    done_slot = '0;
-    done_depth = '0;
-    done_edges = '0;
-    done_values = '0;
-    for (int i = 0; i < CONTEXTS; i++) begin
-      for (int b = 0; b < LINE_BITS; b++) begin
-        offer_block[b] = offer_block[b] | (offer_copy[b / 32][i] & block[i][b]);
-      end
-      done_slot = done_slot | ({SLOT_WIDTH{offer[i]}} & slot[i]);
-      done_depth = done_depth | ({DEPTH_WIDTH{offer[i]}} & depth[i]);
-      done_edges = done_edges | ({EDGES_WIDTH{offer[i]}} & edges[i]);
-      for (int j = 0; j < ITEMS; j++) begin
-        done_values[(3 + j) * VALUE_BITS +: VALUE_BITS] = done_values[(3 + j) * VALUE_BITS +: VALUE_BITS]
-            | ({VALUE_BITS{offer_copy[j % OFFER_COPIES][i]}} & items[i][j]);
-      end
-    end
-    done_values[0 +: VALUE_BITS] = offer_block[10:0];
-    done_values[VALUE_BITS +: VALUE_BITS] = offer_block[21:11];
-    done_values[2 * VALUE_BITS +: VALUE_BITS] = offer_block[32:22];
-    done_residual4 = offer_block[RESIDUAL4_LSB +: 2 * LINE0_LEVEL4];
-    done_terms = '0;
-    for (int i = 0; i < CONTEXTS; i++) done_terms = done_terms | ({66{offer[i]}} & terms[i]);
+    done_values[0 +: VALUE_BITS] = block[done_index][10:0];
+    done_values[VALUE_BITS +: VALUE_BITS] = block[done_index][21:11];
+    done_values[2 * VALUE_BITS +: VALUE_BITS] = block[done_index][32:22];
+    for (int i = 0; i < ITEMS; i++) done_values[(3 + i) * VALUE_BITS +: VALUE_BITS] = items[done_index][i];
   end
-
 
   // Context state
   always_ff @(posedge clk) begin
@@ -545,10 +407,10 @@ module kl_dec_pre
           older[i] <= '0;
           for (int j = 0; j < CONTEXTS; j++) if (j != i) older[j][i] <= 1'b1;
         end
-        if (line0_in[i]) state[i] <= WAIT;
-        if (step_valid && step_claim && step_context[i]) state[i] <= RUN;
-        if (add_valid && add_last && add_context[i]) state[i] <= DONE;
-        if (done_take && offer[i]) state[i] <= FREE;
+        if (response_fire && !response_lane && response_index == CONTEXT_WIDTH'(i)) state[i] <= WAIT;
+        if (claim && !thread_busy[parity] && claim_index == CONTEXT_WIDTH'(i)) state[i] <= RUN;
+        if (add_valid && add_last && add_context == CONTEXT_WIDTH'(i)) state[i] <= DONE;
+        if (done_take && done_index == CONTEXT_WIDTH'(i)) state[i] <= FREE;
       end
     end
   end
@@ -560,11 +422,10 @@ module kl_dec_pre
         depth[i] <= dec_start_depth;
         edges[i] <= dec_start_edges;
         read_sent[i] <= 1'b0;
-      end else if (!hold && !request_valid && read_count < 3'(OUTSTANDING) && lane_read_valid == '0 && read_pick[i])
-      begin
+      end else if (!hold && request_load && !read_for_lane && read_index == CONTEXT_WIDTH'(i)) begin
         read_sent[i] <= 1'b1;
       end
-      if (line0_write[i]) begin
+      if (!hold && response_fire && !response_lane && response_index == CONTEXT_WIDTH'(i)) begin
         block[i] <= stg_rsp_data;
       end
     end
