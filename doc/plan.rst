@@ -263,19 +263,48 @@ need a band of horizontal tracks, and its stages need flop sites, across the who
 Size
 ----
 
-``LANES`` is 16 as planned, and 6 to 20 is accepted. The estimate by unit is about 9,000 cells for the footprint unit,
-5,000 for edge agreement, 7,000 for tags and the miss queue, 4,000 for the L1 side, 22,000 for the decoder, 1,700 a
-lane, 7,500 for the cache and staging interfaces, 5,000 for the packer, 1,100 for the pass-through and 1,500 for the
-register port. That is about 89,000 cells at 16 lanes with about 30,000 flops. Trial synthesis counts the cells,
-and ``LANES`` is then set within its range to come nearest 82,000 placed cells.
+``LANES`` was planned at 16, and 6 to 20 is accepted. The plan estimated about 89,000 cells at 16 lanes with about
+30,000 flops. Synthesis counted more, and showed that a lane costs only about 440 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Lanes
+     - Cells
+     - Registers
+     - Cell area (um2, without SRAMs)
+   * - trial RTL
+     - 16
+     - 105,562
+     - 27,549
+     - 16,297
+   * - trial RTL
+     - 8
+     - about 102,000
+     - --
+     - --
+   * - frozen RTL
+     - 6
+     - 99,715
+     - 31,379
+     - 16,826
+
+The count is set by the decoder's contexts and scheduler, the tags and the front end's flops rather than by the
+lanes, so no value of ``LANES`` reaches 82,000 placed cells. We set it to 6, the nearest, which also keeps the
+design inside the sign-off's capacity of about 110,000 synthesized cells. At 6 lanes the decoder finishes 26.7
+microvertices a cycle on misses, 4.45 a lane against the 4 required. Layout adds about 20% (scan, clock tree,
+buffers), so the placed design has about 119,000 cells.
 
 Floorplan
 ---------
 
-At 82,000 cells with about 27,000 scan flops (0.36 um2 each), we expect about 14,800 um2 of cells. The SRAMs take
-16,850 um2 (eight of 16.72 x 84 um and eight of 16.72 x 42 um). At 62% utilization the core is then about
-51,000 um2, near 286 by 179 um at 1.6 to 1. Synthesis with scan recomputes the cell area, and the outline is fixed at
-RTL freeze.
+The outline is fixed at RTL freeze from the frozen netlist at 6 lanes: 17,169 um2 of cells, 2,289 um2 more once
+the 31,379 flops become scan flops, and 16,854 um2 of SRAMs (eight of 16.72 x 84 um and eight of 16.72 x 42 um).
+At 62% utilization that asks for a core of 58,570 um2, which is 306.1 by 191.3 um at 1.6 to 1. The width is
+rounded up to 20 sites and the height to whole rows, with the staging row's pins on M4 tracks, which gives a core
+of 306.72 by 193.32 um (61.2% starting utilization) and a die of 308.88 by 195.48 um (60,379 um2, 1.58 to 1) with
+1.08 um margins. ``scripts/floorplan.py`` holds the frozen areas, so a later netlist keeps the same outline.
 
 .. list-table::
    :header-rows: 1

@@ -44,7 +44,7 @@ export SKIP_REPAIR_TIE_FANOUT = 0
 
 # Placement: scan chains are stitched by location after the first global placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PLACE_DENSITY = 0.68
+export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0

@@ -1,4 +1,4 @@
-# Floorplan additions: scan flops in place of the plain ones, and port registers held near their edges
+# Floorplan additions: scan flops in place of the plain ones, and the pass-through stages held near their pins
 source $::env(FLOORPLAN_TCL_DATA)
 source $::env(FLOW_DIR)/scan_swap.tcl
 
@@ -35,16 +35,7 @@ lassign $::floorplan(core) core_x0 core_y0 core_x1 core_y1
 set east_edge [expr {$core_x1 - $::floorplan(east_column)}]
 set south_top [expr {$::floorplan(cache_y) - 2.0}]
 
-# Tags and miss queue in the west column above the front end, next to edge agreement and under the L1 pins
 set west_edge [expr {$core_x0 + $::floorplan(west_column)}]
-set tags_bottom [expr {$::floorplan(cache_y) + 0.5 * ($::floorplan(staging_y) - $::floorplan(cache_y))}]
-keep_registers_in tags {u_tags.*} [list $core_x0 $tags_bottom $west_edge $core_y1]
-
-# Output register and skid pointers in the east column above the south band, where isect_ready enters. The skid's
-# data and the freeze copies stay free, so the copies sit near the units they hold.
-keep_registers_in packer_output {u_packer.g_output_beat* u_packer.isect_valid* u_packer.skid_count* u_packer.skid_read*
-    u_packer.skid_write*} \
-    [list $east_edge $south_top $core_x1 $core_y1]
 
 # Pass-through stages in the south band, stage A under the west column and stage B under the east column, each
 # next to its pins

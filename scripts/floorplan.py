@@ -10,6 +10,10 @@ import sys
 UTILIZATION = 0.62
 ASPECT = 1.6  # width over height
 
+# Outline fixed at RTL freeze: cell and scan area of the frozen netlist at 6 lanes, in um2
+FROZEN_CELL_AREA = 17169.3
+FROZEN_SCAN_AREA = 2289.1
+
 SITE_W = 0.054
 ROW_H = 0.27
 MARGIN = 1.08  # die to core, 4 rows and 20 sites
@@ -190,11 +194,17 @@ def main():
     parser.add_argument("--tcl", required=True, help="Tcl geometry to write")
     parser.add_argument("--json", help="figures and geometry as JSON")
     parser.add_argument("--cell-area", type=float, help="cell area in um2 in place of the netlist's")
+    parser.add_argument("--recompute", action="store_true",
+                        help="size the outline from this netlist rather than the frozen areas")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
     counts = count_masters(args.netlist, sizes)
     figures = estimate(counts, sizes)
+    if not args.recompute:
+        figures["netlist_cell_area"] = figures["cell_area"]
+        figures["cell_area"] = FROZEN_CELL_AREA
+        figures["scan_area"] = FROZEN_SCAN_AREA
     if args.cell_area:
         figures["cell_area"] = args.cell_area
     if figures["cache_srams"] != 8 or figures["staging_srams"] != 8:
