@@ -286,24 +286,24 @@ Size
      - --
    * - frozen RTL
      - 6
-     - 99,715
-     - 31,379
-     - 16,826
+     - 108,164
+     - 28,739
+     - 16,806
 
 The count is set by the decoder's contexts and scheduler, the tags and the front end's flops rather than by the
 lanes, so no value of ``LANES`` reaches 82,000 placed cells. We set it to 6, the nearest, which also keeps the
-design inside the sign-off's capacity of about 110,000 synthesized cells. At 6 lanes the decoder finishes 26.7
+design just inside the sign-off's capacity of about 110,000 synthesized cells. At 6 lanes the decoder finishes 26.7
 microvertices a cycle on misses, 4.45 a lane against the 4 required. Layout adds about 20% (scan, clock tree,
-buffers), so the placed design has about 119,000 cells.
+buffers and hold buffers), so the routed design has about 151,000 cells.
 
 Floorplan
 ---------
 
-The outline is fixed at RTL freeze from the frozen netlist at 6 lanes: 17,169 um2 of cells, 2,289 um2 more once
-the 31,379 flops become scan flops, and 16,854 um2 of SRAMs (eight of 16.72 x 84 um and eight of 16.72 x 42 um).
-At 62% utilization that asks for a core of 58,570 um2, which is 306.1 by 191.3 um at 1.6 to 1. The width is
+The outline is fixed at RTL freeze from the frozen netlist at 6 lanes: 16,806 um2 of cells, 2,097 um2 more once
+the 28,739 flops become scan flops, and 16,854 um2 of SRAMs (eight of 16.72 x 84 um and eight of 16.72 x 42 um).
+At 62% utilization that asks for a core of 57,671 um2, which is 303.8 by 189.9 um at 1.6 to 1. The width is
 rounded up to 20 sites and the height to whole rows, with the staging row's pins on M4 tracks, which gives a core
-of 306.72 by 193.32 um (61.2% starting utilization) and a die of 308.88 by 195.48 um (60,379 um2, 1.58 to 1) with
+of 304.56 by 191.16 um (61.4% starting utilization) and a die of 306.72 by 193.32 um (59,295 um2, 1.59 to 1) with
 1.08 um margins. ``scripts/floorplan.py`` holds the frozen areas, so a later netlist keeps the same outline.
 
 .. list-table::

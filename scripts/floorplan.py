@@ -11,8 +11,8 @@ UTILIZATION = 0.62
 ASPECT = 1.6  # width over height
 
 # Outline fixed at RTL freeze: cell and scan area of the frozen netlist at 6 lanes, in um2
-FROZEN_CELL_AREA = 17169.3
-FROZEN_SCAN_AREA = 2289.1
+FROZEN_CELL_AREA = 16805.8
+FROZEN_SCAN_AREA = 2096.6
 
 SITE_W = 0.054
 ROW_H = 0.27
