@@ -312,7 +312,7 @@ class Netlist:
                 continue
             seen.add(current)
             for inst, pin in self.loads.get(current, []):
-                if inst != "PIN" and re.match(r"(BUF|INV|HB)", self.master(inst)):
+                if inst != "PIN" and re.match(r"(BUF|INV|CKINV|HB)", self.master(inst)):
                     frontier.append(self.net_of.get((inst, "Y")))
                 else:
                     found.append((inst, pin))
@@ -341,7 +341,7 @@ class Netlist:
 
     def register_behind(self, inst, pin):
         net = self.net_of.get((inst, pin))
-        for _ in range(8):
+        for _ in range(64):
             driver = self.driver.get(net)
             if driver is None or driver[0] == "PIN":
                 return None
@@ -349,7 +349,7 @@ class Netlist:
             master = self.master(source)
             if re.match(r"(SDFH|DFF)", master):
                 return source
-            if not re.match(r"(BUF|INV|HB)", master):
+            if not re.match(r"(BUF|INV|CKINV|HB)", master):
                 return None
             net = self.net_of.get((source, "A"))
         return None
