@@ -5,6 +5,7 @@
 # mode.
 
 set sdc_mode func
+set ::layout_flow 1
 
 # The reset synchronizers are in use in functional operation.
 set_case_analysis 0 [get_ports test_mode]

@@ -106,7 +106,15 @@ if {$sdc_mode eq "func"} {
     # Scan ports
     # The tester drives scan_in and reads scan_out only in shift mode. In functional operation scan_en holds
     # every SI input off and scan_out carries nothing the chip reads, so no functional path uses them.
-    set_false_path -from [concat $clk_scan_in $cfg_scan_in]
+    if {[info exists ::layout_flow] && $::layout_flow} {
+        # The layout flow keeps scan_in's hold timed, so the chain heads get the hold repair that shift needs.
+        set_input_delay {*}$clk_outside -min 0 $clk_scan_in
+        set_input_delay {*}$cfg_outside -min 0 $cfg_scan_in
+        # Setup of the chain heads is judged in shift mode only.
+        set_false_path -setup -from [concat $clk_scan_in $cfg_scan_in]
+    } else {
+        set_false_path -from [concat $clk_scan_in $cfg_scan_in]
+    }
     # As above, for the chain ends.
     set_false_path -to [concat $clk_scan_out $cfg_scan_out]
 } else {

@@ -37,6 +37,11 @@ set south_top [expr {$::floorplan(cache_y) - 2.0}]
 
 set west_edge [expr {$core_x0 + $::floorplan(west_column)}]
 
+# Output register next to the intersection pins, in a strip narrow enough to leave the rest of the east column
+# to the placer, since a region is a fence
+keep_registers_in packer_output {u_packer.g_output_beat* u_packer.isect_valid*} \
+    [list [expr {$core_x1 - 8.0}] [expr {$::floorplan(pass_through_span) + 2.0}] $core_x1 $core_y1]
+
 # Pass-through stages in the south band, stage A under the west column and stage B under the east column, each
 # next to its pins
 keep_registers_in node_stage_a {u_node_pipe.*data_a* u_node_pipe.valid_a*} [list $core_x0 $core_y0 $west_edge $south_top]

@@ -15,7 +15,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 0.5 -pitch 10.8 -offset 2.0
+# The via stacks from M5 leave pads on M6 and M7 as tall as an M8 strap is wide, and an M6 shape may be at most
+# 0.64 um tall, so the M8 straps are 0.6 um wide.
+add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 0.5 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
