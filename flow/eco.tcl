@@ -32,7 +32,8 @@ global_route -start_incremental
 if {[info exists ::env(KL_ECO_EDITS)] && $::env(KL_ECO_EDITS) ne ""} {
     source $::env(KL_ECO_EDITS)
 }
-repair_timing -setup_margin 0 -hold_margin $::env(KL_HOLD_MARGIN)
+repair_design
+repair_timing -setup_margin 5 -hold_margin $::env(KL_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -1,0 +1,102 @@
+Runs
+====
+
+Every run of the full-size design that decided something. Slack is in ps at the slow corner (SS, 0.63 V, 100 C)
+with 5% OCV, 21 ps setup and 8 ps hold uncertainty; hold is given at the slow and fast corners. Placement figures
+use placement-estimated wires, routed figures extracted parasitics. Area is standard-cell area without the SRAMs
+(16,854 um2). The record of each run is the ``.rst`` file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 9 11 12 13 9 6 16
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS (ns)
+     - Hold slow / fast
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2), utilization
+   * - :doc:`trial_synthesis` t1
+     - synthesis
+     - -396 (ideal)
+     - -111.4
+     - --
+     - --
+     - --
+     - 105,562
+     - 16,297
+   * - :doc:`trial_placement` t1p
+     - placement
+     - -339.9
+     - -1,344.4
+     - +19.9 / -5.3
+     - 0.099 (placement)
+     - --
+     - 123,713
+     - 19,917, 64.8%
+   * - :doc:`trial_placement` t2p
+     - placement
+     - -403.2
+     - -409.2
+     - +20.1 / -2.8
+     - --
+     - --
+     - 125,178
+     - 19,928, 64.8%
+   * - :doc:`trial_placement` t2p-regions
+     - placement
+     - -465.8
+     - -754.0
+     - +22.9 / +1.1
+     - --
+     - --
+     - 124,881
+     - 19,873
+   * - :doc:`trial_placement` t2r
+     - detailed route
+     - -76.9
+     - -93.4
+     - +13.4 / +10.2
+     - 9,989 tracks first pass, 0 at the end
+     - 2
+     - 139,794
+     - 21,519, 67.6%
+   * - :doc:`first_full_pass` f0
+     - GDS, sign-off by groups
+     - -58.5
+     - -39.7
+     - +17.1 / +9.4
+     - 0 at the end
+     - 0
+     - 152,646
+     - 23,024, 68.7%
+   * - :doc:`rtl_timing` p-runs
+     - placement, unit by unit
+     - see record
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - :doc:`frozen_routing` f1 (four-cycle decoder)
+     - detailed route, stopped
+     - -0.4 (tree)
+     - -0.0004
+     - +23.6 / +9.9
+     - 49.6% of the die over capacity
+     - 50,214, stopped
+     - 154,487
+     - 24,204
+   * - :doc:`frozen_routing` f2 (signed design)
+     - GDS, whole sign-off
+     - -141.7
+     - -33.8
+     - +19.8 / +10.2
+     - 15% of the die over 100% in the first pass, none at the end
+     - 0
+     - 151,040
+     - 22,807, 68.5%
