@@ -1,0 +1,74 @@
+Whole sign-off of the frozen design (f3)
+========================================
+
+Run f3 is the layout of commit 2771a1d: the frozen RTL with the earlier decoder, the floorplan with only the
+pass-through stages and an 8 um strip for the output register held in place, M8 straps of 0.6 um, and the layout
+flow timing scan_in for hold. It took 6 minutes from synthesis to GDS at 5 threads. The whole sign-off ran on it
+with 10 cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold slow / fast (ps)
+     - Cells
+   * - placement (no repair yet)
+     - -250.9
+     - -211.4
+     - +8.1 / -7.3
+     - 126,645
+   * - clock tree, repaired
+     - +1.1
+     - 0
+     - +24.6 / +9.8
+     - --
+   * - routed, repaired, filled
+     - +2.2
+     - 0
+     - +22.2 / +11.6
+     - 151,954
+
+Global routing started with 5.1% of the die over capacity and closed, with 1.87 million um of wire, and detailed
+routing ended with no violation. Cell area is 22,668 um2 (68.3%), with 28,572 buffers and 10.8% SLVT cells.
+
+Sign-off
+--------
+
+::
+
+    PASS  lock, size, placement, structure, grid, design, macros, bench, crossings, equiv, coverage,
+          parasitics, corners, lvs, power, ir, gatesim, routing, drc, mutants
+    N/A   rebuilt, frozen, antenna
+    FAIL  electrical   slew/func/SS: 5 pins over; worst load_slew49242/A 0.3736 ns (at most 0.32)
+    FAIL  slack        setup/func/SS: -0.002006 ns, l1_rsp_data[129] to u_l1_port.skid_data[1][129];
+                       2 of 61324 endpoints miss, by 0.002252 ns in all
+    FAIL  rtl          registers: 1196 of 26888 registers' next states differ from the RTL:
+                       u_decoder.u_pre.add_drop[0] ... ; 1958 registers of the RTL have no partner
+
+IR drop at the workload's power, fed from the block's 14 M9 pin shapes per rail: VDD 2.88% (20.1 mV), VSS 2.84%.
+DRC found nothing beyond the rule classes that stock blocks break too; the M6 height rule that failed on the
+layout before (221 markers under 0.8 um M8 straps) is clean with 0.6 um straps.
+
+The project's own checks on this layout: the scan shift passed through all 32 chains (924 or 925 registers on
+each ``clk`` chain, 78 on ``cfg_clk``), no control output was unknown after reset on the RTL and the netlist, and
+SLVT was 10.8%. The clock-tree check failed: 1,518 ``clk`` tree pins over 60 ps of slew at SS (worst 110.5 ps),
+the ``cfg_clk`` root at 75.9 ps, and one port register 39.2 ps from the mean arrival. Insertion delay at SS was
+300 to 406 ps. The floorplan and scan check passed all 50 items on the placed and routed DEF.
+
+Causes and what follows
+-----------------------
+
+* The two setup misses are L1 return bits whose input buffer sits far from the skid. The 5 slew pins are long
+  nets the router's repair left. The ECO round (``make eco``: design repair, timing repair with 5 ps margin,
+  legalization, routing of the 1,550 touched nets) ended with no routing violation and the flow's setup slack at
+  0. Its layout still has to go through the sign-off.
+* The RTL comparison pairs registers by name. Synthesis names the unpacked-array registers of the pre-decoder and
+  of the decode contexts by bit (``items[2][0][0]``), where the reference names them by word, and the 1,958
+  registers stay unpaired. The equivalence job of the project ends inconclusive on the same registers. gatesim
+  runs every bench run on both netlists and passes, but that is simulation, not proof.
+* The port, exception and clock audit of this run was still running when this record was written, and its
+  verdict is not in this record. The early run of the same constraints on the placed DEF failed on the scan
+  ports of func mode: they have no delay, and their false paths match no path, since scan_en at 0 switches the
+  SI checks off.
