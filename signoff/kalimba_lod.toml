@@ -2,9 +2,12 @@ include = "signoff/kalimba_lod.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "final"
+
 [files]
 synth = "build/kalimba_lod/synth/kalimba_lod.v"
-def = "build/kalimba_lod/final.def"
+def = "build/kalimba_lod/$layout.def"
 gds = "build/kalimba_lod/orfs/results/asap7/kalimba_lod/base/6_final.gds"
 
 [[mode]]
