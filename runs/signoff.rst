@@ -46,6 +46,17 @@ Sign-off
                        2 of 61324 endpoints miss, by 0.002252 ns in all
     FAIL  rtl          registers: 1196 of 26888 registers' next states differ from the RTL:
                        u_decoder.u_pre.add_drop[0] ... ; 1958 registers of the RTL have no partner
+    FAIL  exceptions   paths: 2 of 15 exceptions match no path in any mode: set_false_path at
+                       constraints/kalimba_lod.sdc:116, set_false_path at constraints/kalimba_lod.sdc:119
+    FAIL  constrained  input_delay/func: 32 inputs have no set_input_delay: scan_in[0] ...
+                       output_delay/func: 32 outputs have no set_output_delay: scan_out[0] ...
+    PASS  clocks, sdc, goals (after 85 minutes of port, exception and clock audit)
+    SIGNOFF FAIL kalimba_lod (not signed off): 23 passed; failed: rtl, slack, electrical, constrained, exceptions
+
+    figures: power_mw=193.52 setup_slack_ns=-0.002006 hold_slack_ns=0.011312 wire_length_um=1.5583e+06
+             synth_cells=108164 die_area_um2=59295 miss_vertices_per_lane_cycle=4.4517
+
+The whole run took 88 minutes with 10 cores; its figures are in ``runs/signoff.csv``.
 
 IR drop at the workload's power, fed from the block's 14 M9 pin shapes per rail: VDD 2.88% (20.1 mV), VSS 2.84%.
 DRC found nothing beyond the rule classes that stock blocks break too; the M6 height rule that failed on the
@@ -68,7 +79,23 @@ Causes and what follows
   of the decode contexts by bit (``items[2][0][0]``), where the reference names them by word, and the 1,958
   registers stay unpaired. The equivalence job of the project ends inconclusive on the same registers. gatesim
   runs every bench run on both netlists and passes, but that is simulation, not proof.
-* The port, exception and clock audit of this run was still running when this record was written, and its
-  verdict is not in this record. The early run of the same constraints on the placed DEF failed on the scan
-  ports of func mode: they have no delay, and their false paths match no path, since scan_en at 0 switches the
-  SI checks off.
+* The scan ports of func mode have no delay, and their false paths match no path, since scan_en at 0 switches
+  the SI checks off. The first full pass had given them a fifth of the period and failed the sdc check, which
+  finds no budget for them in the specification. The next step is a budget of the project's own for the scan
+  ports in func mode, with the delays back in the constraints.
+* The sign-off's clock check passed at every corner, while the project's clock-tree check, which also judges the
+  inputs of every tree buffer against 60 ps, failed on 1,518 pins.
+
+ECO round (f3-eco)
+------------------
+
+``make eco`` on the f3 database repaired design and timing, legalized, and routed the 1,550 touched nets with no
+violation in 1 minute. The sign-off's slack and electrical checks on its DEF (``-D layout=eco``)::
+
+    FAIL  slack        42 of 43 items passed; only the pending row of setup/func/SS no longer has a miss
+    OPEN  electrical   slew/func/SS: 5 pins over; worst load_slew49242/A 0.3713 ns (at most 0.32)
+    figures: setup_slack_ns=0.010341 hold_slack_ns=0.008852
+
+So the ECO layout meets setup (+10.3 ps) and hold (+8.9 ps) at every corner and mode, but the 5 slew pins stay,
+because the design repair does not see them as over. The rest of the sign-off has not been run on the ECO
+layout, and no GDS has been written from it.
