@@ -104,19 +104,27 @@ if {$sdc_mode eq "func"} {
     set_false_path -hold -from [get_ports cfg_rst_n]
 
     # Scan ports
-    # The tester drives scan_in and reads scan_out only in shift mode. In functional operation scan_en holds
-    # every SI input off and scan_out carries nothing the chip reads, so no functional path uses them.
+    # The tester drives scan_in and reads scan_out only in shift mode, so in functional operation they get a
+    # budget of a fifth of the period, which keeps the chain ends timed without racing functional paths.
+    set scan_budget [expr {$clk_period / 5.0}]
     if {[info exists ::layout_flow] && $::layout_flow} {
         # The layout flow keeps scan_in's hold timed, so the chain heads get the hold repair that shift needs.
         set_input_delay {*}$clk_outside -min 0 $clk_scan_in
         set_input_delay {*}$cfg_outside -min 0 $cfg_scan_in
-        # Setup of the chain heads is judged in shift mode only.
+        # Setup of the chain heads and the chain ends is judged by sign-off; the layout flow leaves it alone.
         set_false_path -setup -from [concat $clk_scan_in $cfg_scan_in]
+        # As above, for the chain ends.
+        set_false_path -to [concat $clk_scan_out $cfg_scan_out]
     } else {
-        set_false_path -from [concat $clk_scan_in $cfg_scan_in]
+        set_input_delay {*}$clk_outside -max $scan_budget $clk_scan_in
+        set_input_delay {*}$clk_outside -min 0 $clk_scan_in
+        set_output_delay {*}$clk_outside -max $scan_budget $clk_scan_out
+        set_output_delay {*}$clk_outside -min 0 $clk_scan_out
+        set_input_delay {*}$cfg_outside -max $scan_budget $cfg_scan_in
+        set_input_delay {*}$cfg_outside -min 0 $cfg_scan_in
+        set_output_delay {*}$cfg_outside -max $scan_budget $cfg_scan_out
+        set_output_delay {*}$cfg_outside -min 0 $cfg_scan_out
     }
-    # As above, for the chain ends.
-    set_false_path -to [concat $clk_scan_out $cfg_scan_out]
 } else {
     # Every port of the shift mode has the 4 ns budget on the clock of its logic
     set clk_side [get_ports {hit_valid hit_data[*] node_in_valid node_in_data[*] isect_ready l1_req_ready

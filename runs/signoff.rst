@@ -81,8 +81,10 @@ Causes and what follows
   runs every bench run on both netlists and passes, but that is simulation, not proof.
 * The scan ports of func mode have no delay, and their false paths match no path, since scan_en at 0 switches
   the SI checks off. The first full pass had given them a fifth of the period and failed the sdc check, which
-  finds no budget for them in the specification. The next step is a budget of the project's own for the scan
-  ports in func mode, with the delays back in the constraints.
+  finds no budget for them in the specification. The scan ports now have a budget of the project's own in func
+  mode (``[[timing.port]]`` for ``scan_*`` in ``signoff/kalimba_lod.toml``, a fifth of the period) with the delays
+  back in the constraints. The early run on f3's placed DEF then passed constrained, exceptions and sdc; the
+  whole run, where the chain ends also count as port registers, has not been repeated.
 * The sign-off's clock check passed at every corner, while the project's clock-tree check, which also judges the
   inputs of every tree buffer against 60 ps, failed on 1,518 pins.
 

@@ -10,6 +10,13 @@ synth = "build/kalimba_lod/synth/kalimba_lod.v"
 def = "build/kalimba_lod/$layout.def"
 gds = "build/kalimba_lod/orfs/results/asap7/kalimba_lod/base/6_final.gds"
 
+# Scan ports in functional mode, which the specification leaves without a budget: a fifth of the period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1418]
+output_ns = [0.0, 0.1418]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kalimba_lod.func.sdc"]
