@@ -25,7 +25,7 @@ EQCHECK_LIB_FILES = $(foreach vt,L R SL,$(foreach kind,AO_$(vt)VT_SS_nldm_211120
 EQCHECK_COMMA := ,
 EQCHECK_LIBS = $(subst ' ','$(EQCHECK_COMMA) ',$(patsubst %,'%',$(strip $(EQCHECK_LIB_FILES) \
 	$(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeram_256x64.lib)))
-define EQCHECK_RUN
+define EQUIVALENCE_RUN
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(GATESYN) ref --top kalimba_lod -G LANES=$(LANES) --remove-port scan_out \
 	  $(patsubst %,--lib %,$(EQCHECK_LIB_FILES) $(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeram_256x64.lib) \
