@@ -175,7 +175,7 @@ $(HANDOFF)/kalimba_lod.lef: $(RESULTS)/6_final.odb
 
 # Equivalence of the final netlist with the RTL
 equivalence: $(RESULTS)/6_final.odb
-	$(call EQCHECK_RUN,$(realpath $(BUILD))/equivalence,$(RESULTS)/6_final.v,$(SYNTH_DIR))
+	$(call EQUIVALENCE_RUN,$(realpath $(BUILD))/equivalence,$(RESULTS)/6_final.v,$(SYNTH_DIR))
 
 # Checks on the layout
 check-floorplan: $(RESULTS)/3_place.odb
