@@ -130,57 +130,79 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final | $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(call STAGE_REPORT,6_final)
 
-# ECO round on the final database, with the edits of ECO_EDITS if given
+# ECO round on the final database, with the edits of ECO_EDITS if given. Its filled database starts the
+# flow variant eco, whose final report, DEF, netlist, parasitics and GDS the flow writes as for the base layout.
 ECO_EDITS ?=
+# Sign-off read 2 to 4 ps less setup slack than the flow's extraction (run f3), so the round aims 10 ps above 0
+export KL_ECO_SETUP_MARGIN ?= 10
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/kalimba_lod/eco
 $(STAMPS)/eco: $(STAMPS)/final FORCE
-	@$(STAMP) $@ $(STAMPS)/final flow/eco.tcl $(ECO_EDITS) ECO_EDITS=$(ECO_EDITS)
+	@$(STAMP) $@ $(STAMPS)/final flow/eco.tcl $(ECO_EDITS) ECO_EDITS=$(ECO_EDITS) KL_ECO_SETUP_MARGIN=$(KL_ECO_SETUP_MARGIN)
 
-eco: $(RESULTS)/7_eco.odb
-$(RESULTS)/7_eco.odb: $(STAMPS)/eco | $(RESULTS)/6_final.odb
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
+eco: $(BUILD)/eco.gds
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco | $(RESULTS)/6_final.odb
+	rm -rf $(ECO_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco KL_ECO_RESULTS=$(ECO_RESULTS) \
 	  KL_ECO_EDITS=$(if $(ECO_EDITS),$(abspath $(ECO_EDITS))) > $(BUILD)/eco.log 2>&1
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 
-gds: $(RESULTS)/6_final.gds
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+$(BUILD)/eco.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.def $(BUILD)/eco.def
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/report.tcl) RUN_LOG_NAME_STEM=report_eco KL_STAGE=6_final \
+	  KL_REPORT=$(abspath $(BUILD)/reports/eco.txt) > $(BUILD)/reports/eco.log 2>&1
+	cat $(BUILD)/reports/eco.txt
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+# GDS and DEF of the base layout under the names that sign-off reads (-D layout=final)
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
+	$(call STAGE_DEF,6_final,$(BUILD)/final.def)
+	cp $(RESULTS)/6_final.gds $@
 
-# Pictures of the floorplan and of the final layout
-picture: $(BUILD)/floorplan.png $(BUILD)/final.png
+# The layout that sign-off, the views and the checks take: eco (the ECO round's) or final (the flow's)
+LAYOUT ?= eco
+LAYOUT_RESULTS := $(ORFS_WORK)/results/asap7/kalimba_lod/$(if $(filter eco,$(LAYOUT)),eco,base)
+LAYOUT_GDS := $(BUILD)/$(LAYOUT).gds
+LAYOUT_ORFS = $(ORFS) FLOW_VARIANT=$(if $(filter eco,$(LAYOUT)),eco,base)
+
+# Pictures of the floorplan and of the sign-off layout
+picture: $(BUILD)/floorplan.png $(BUILD)/$(LAYOUT).png
 $(BUILD)/floorplan.png: $(RESULTS)/2_floorplan.odb
 	KL_DEF=$(BUILD)/floorplan.def KL_PNG=$(abspath $@) KL_RESOLUTION=0.25 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $@.log 2>&1
-$(BUILD)/final.png: $(RESULTS)/6_final.odb
-	$(call STAGE_DEF,6_final,$(BUILD)/final.def)
-	awk '/^SPECIALNETS/{skip=1} !skip{print} /^END SPECIALNETS/{skip=0}' $(BUILD)/final.def > $(BUILD)/final_signals.def
-	KL_DEF=$(BUILD)/final_signals.def KL_PNG=$(abspath $@) KL_RESOLUTION=0.4 \
+$(BUILD)/$(LAYOUT).png: $(LAYOUT_GDS)
+	awk '/^SPECIALNETS/{skip=1} !skip{print} /^END SPECIALNETS/{skip=0}' $(BUILD)/$(LAYOUT).def > $(BUILD)/$(LAYOUT)_signals.def
+	KL_DEF=$(BUILD)/$(LAYOUT)_signals.def KL_PNG=$(abspath $@) KL_RESOLUTION=0.4 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $@.log 2>&1
 
-# The README's picture: the final layout with its cells colored by unit
-layout-picture: $(RESULTS)/6_final.odb
-	$(call STAGE_DEF,6_final,$(BUILD)/final.def)
-	$(PYTHON_EXE) scripts/unit_picture.py --def $(BUILD)/final.def --lef $(LEFS) --png doc/layout.png --width 760
+# The README's picture: the sign-off layout with its cells colored by unit
+layout-picture: $(LAYOUT_GDS)
+	$(PYTHON_EXE) scripts/unit_picture.py --def $(BUILD)/$(LAYOUT).def --lef $(LEFS) --png doc/layout.png --width 760
 
 # Hand-off views: LEF, Liberty at each corner, netlist, SPEF and SDC, one session a corner
 views: $(HANDOFF)/kalimba_lod.lef
-$(HANDOFF)/kalimba_lod.lef: $(RESULTS)/6_final.odb
+$(HANDOFF)/kalimba_lod.lef: $(LAYOUT_GDS)
 	mkdir -p $(HANDOFF)
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_slow KL_CORNER=slow \
+	$(LAYOUT_ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_slow KL_CORNER=slow \
 	  KL_VIEWS=$(abspath $(HANDOFF)) KL_LIB_FILES='$$(SLOW_LIB_FILES)' > $(HANDOFF)/slow.log 2>&1
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_typical KL_CORNER=typical \
+	$(LAYOUT_ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_typical KL_CORNER=typical \
 	  KL_VIEWS=$(abspath $(HANDOFF)) KL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' > $(HANDOFF)/typical.log 2>&1
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_fast KL_CORNER=fast \
+	$(LAYOUT_ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_fast KL_CORNER=fast \
 	  KL_VIEWS=$(abspath $(HANDOFF)) KL_LIB_FILES='$$(FAST_LIB_FILES)' > $(HANDOFF)/fast.log 2>&1
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/kalimba_lod.gds 2>/dev/null || $(MAKE) gds && cp $(RESULTS)/6_final.gds $(HANDOFF)/kalimba_lod.gds
+	cp $(LAYOUT_GDS) $(HANDOFF)/kalimba_lod.gds
 	ls -l $(HANDOFF)
 
-# Equivalence of the final netlist with the RTL
-equivalence: $(RESULTS)/6_final.odb
-	$(call EQUIVALENCE_RUN,$(realpath $(BUILD))/equivalence,$(RESULTS)/6_final.v,$(SYNTH_DIR))
+# Equivalence of the layout's netlist with the RTL
+equivalence: $(if $(filter eco,$(LAYOUT)),$(LAYOUT_GDS),$(RESULTS)/6_final.odb)
+	$(call EQUIVALENCE_RUN,$(realpath $(BUILD))/equivalence,$(LAYOUT_RESULTS)/6_final.v,$(SYNTH_DIR))
 
 # Checks on the layout
 check-floorplan: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --lef $(LEFS) --config flow/config.mk \
-	  --geometry $(BUILD)/floorplan.json $(if $(wildcard $(BUILD)/final.def),--routed $(BUILD)/final.def)
+	  --geometry $(BUILD)/floorplan.json $(if $(wildcard $(BUILD)/$(LAYOUT).def),--routed $(BUILD)/$(LAYOUT).def)
 
 # Constraints and taps of the placed design, ahead of routing
 signoff-early: $(RESULTS)/3_place.odb
@@ -210,15 +232,15 @@ ci:
 	$(MAKE) final
 	$(MAKE) gate-route
 	signoff run signoff/kalimba_lod.toml --early $(BUILD)/placed.def --out build/ci/early
-	$(MAKE) equivalence || grep -q '^equivalence ' signoff/pending
-	$(MAKE) check-floorplan
+	$(MAKE) equivalence LAYOUT=final || grep -q '^equivalence ' signoff/pending
+	$(MAKE) check-floorplan LAYOUT=final
 
 # Project checks on the final layout: scan shift, control outputs after reset, SLVT share, clock trees
 CHECKS := $(BUILD)/checks
-CHECK_NETLIST ?= $(RESULTS)/6_final.v
-CHECK_DEF ?= $(BUILD)/final.def
-CHECK_SPEF_slow ?= $(RESULTS)/6_final.spef
-CHECK_SPEF_fast ?= $(RESULTS)/6_final.spef
+CHECK_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
+CHECK_DEF ?= $(BUILD)/$(LAYOUT).def
+CHECK_SPEF_slow ?= $(LAYOUT_RESULTS)/6_final.spef
+CHECK_SPEF_fast ?= $(LAYOUT_RESULTS)/6_final.spef
 CHECK_SDC_func ?= constraints/kalimba_lod.func.sdc
 CHECK_SDC_shift ?= constraints/kalimba_lod.shift.sdc
 CHECK_CLOCK_SLEW_PS ?= 60
@@ -258,8 +280,8 @@ $(CLOCK_CHECKS): check-clock-tree-%:
 	  grep -E '^(func|shift|FAIL|check-clock-tree)' $(CHECKS)/clock_$*.log; exit $$status
 
 # Whole sign-off on the final layout, then the project's own checks
-signoff: gds views picture check-floorplan equivalence
-	signoff run signoff/kalimba_lod.toml; status=$$?; $(MAKE) --no-print-directory -k -j 2 checks || status=1; exit $$status
+signoff: $(LAYOUT_GDS) views picture check-floorplan equivalence
+	signoff run signoff/kalimba_lod.toml -D layout=$(LAYOUT); status=$$?; $(MAKE) --no-print-directory -k -j 2 checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

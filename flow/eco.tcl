@@ -1,7 +1,9 @@
-# ECO round on the final database: edits, timing repair, legalization and a route of the touched nets
+# ECO round on the final database: edits, then repair of timing and limits on extracted parasitics, each
+# round routed and judged before it is kept
 #
-# KL_ECO_EDITS names a script of edits (cells added, resized or rewired); without one the round only
-# repairs timing. Nets whose pins changed or moved lose their wires and are routed again; the rest stay.
+# KL_ECO_EDITS names a script of edits (cells added, resized or rewired); their nets lose their wires and are
+# routed again, the rest stay. The result is the filled database of the ECO's own flow variant
+# (KL_ECO_RESULTS), whose final report, netlist, parasitics and GDS the flow then writes as for any layout.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -22,41 +24,40 @@ proc net_signatures {block} {
     return $signatures
 }
 
-# Parasitics of the routed design
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set before [net_signatures $block]
-
 remove_fillers
-global_route -start_incremental
 
+# Edits, legalized, with the wires of their nets routed again
 if {[info exists ::env(KL_ECO_EDITS)] && $::env(KL_ECO_EDITS) ne ""} {
+    set before [net_signatures $block]
+    global_route -start_incremental
     source $::env(KL_ECO_EDITS)
-}
-repair_design
-repair_timing -setup_margin 5 -hold_margin $::env(KL_HOLD_MARGIN)
-detailed_placement
-check_placement -verbose
+    detailed_placement
+    check_placement -verbose
 
-# Touched nets lose their wires
-set touched 0
-set after [net_signatures $block]
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net getWire] eq "NULL"} continue
-    if {![dict exists $after $name] || ![dict exists $before $name] ||
-        [dict get $after $name] ne [dict get $before $name]} {
-        odb::dbWire_destroy [$net getWire]
-        incr touched
+    set touched 0
+    set after [net_signatures $block]
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net getWire] eq "NULL"} continue
+        if {![dict exists $after $name] || ![dict exists $before $name] ||
+            [dict get $after $name] ne [dict get $before $name]} {
+            odb::dbWire_destroy [$net getWire]
+            incr touched
+        }
     }
-}
-puts "eco: $touched routed nets touched"
+    puts "eco: $touched routed nets touched"
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+}
+
+# Timing and limits on extracted parasitics, as after the flow's detailed route, with the ECO's setup margin
+set ::env(KL_SETUP_MARGIN) $::env(KL_ECO_SETUP_MARGIN)
+source $::env(POST_DETAIL_ROUTE_TCL)
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
-write_def $::env(RESULTS_DIR)/7_eco.def
-write_verilog $::env(RESULTS_DIR)/7_eco.v
+file mkdir $::env(KL_ECO_RESULTS)
+orfs_write_db $::env(KL_ECO_RESULTS)/6_1_fill.odb

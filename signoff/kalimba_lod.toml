@@ -2,13 +2,14 @@ include = "signoff/kalimba_lod.limits.toml"
 design = "design.json"
 patience = 3
 
+# The layout judged: eco (the ECO round's, the default) or final (the flow's own), as make's LAYOUT
 [vars]
-layout = "final"
+layout = "eco"
 
 [files]
 synth = "build/kalimba_lod/synth/kalimba_lod.v"
 def = "build/kalimba_lod/$layout.def"
-gds = "build/kalimba_lod/orfs/results/asap7/kalimba_lod/base/6_final.gds"
+gds = "build/kalimba_lod/$layout.gds"
 
 # Scan ports in functional mode, which the specification leaves without a budget: a fifth of the period
 [[timing.port]]
