@@ -54,11 +54,11 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Skew is bounded so that port registers stay within 30 ps of the mean arrival, and the slew aim leaves
-# room under the 60 ps limit at clock pins. Leaves of 20 registers over 40 um reached 140 to 210 ps of slew
-# once routed, so they are kept to 12 registers within 25 um.
+# Skew is bounded so that port registers stay within 30 ps of the mean arrival. The slew aim leaves room under
+# the 60 ps clock-pin limit at the slow corner: with an aim of 50 ps and clusters 25 um across, 1,518 tree pins
+# read over 60 ps at SS once routed (run f3), with 35 ps and 20 um, 244.
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
-	-sink_clustering_size 12 -sink_clustering_max_diameter 25 -max_skew 20 -max_slew 50 -repair_clock_nets
+	-sink_clustering_size 12 -sink_clustering_max_diameter 20 -max_skew 20 -max_slew 35 -repair_clock_nets
 export HOLD_SLACK_MARGIN = 10
 export KL_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export SETUP_SLACK_MARGIN = 0

@@ -57,8 +57,8 @@ foreach entry $::sram_clock_pins {
         error "clock tree: no leaf of $root for $name"
     }
     # Each SRAM clock pin takes 25 fF, so it hangs on the leaf through a buffer of its own beside the pin,
-    # and the leaf's slew stays that of its registers.
-    set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+    # and the leaf's slew stays that of its registers. A BUFx4f drove it at 84 ps at SS.
+    set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
     set buffer_name sram_clock_buffer_$sram_index
     incr sram_index
     set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
