@@ -75,7 +75,7 @@ module kl_dec_pre
   logic [EDGES_WIDTH-1:0] edges [CONTEXTS];
   logic                   read_sent [CONTEXTS];
   logic [LINE_BITS-1:0]   block [CONTEXTS];
-  logic [VALUE_BITS-1:0]  items [CONTEXTS][ITEMS];
+  logic [ITEMS-1:0][VALUE_BITS-1:0] items [CONTEXTS];
 
   // Oldest context among those flagged
   function automatic logic [CONTEXT_WIDTH-1:0] oldest(input logic [CONTEXTS-1:0] flags,
@@ -238,8 +238,8 @@ module kl_dec_pre
     for (int i = 0; i < ITEMS; i++) values[3 + i] = items[step_context][i];
   end
 
-  logic [VALUE_BITS-1:0] gather_parent0 [UNITS];
-  logic [VALUE_BITS-1:0] gather_parent1 [UNITS];
+  logic [UNITS-1:0][VALUE_BITS-1:0] gather_parent0;
+  logic [UNITS-1:0][VALUE_BITS-1:0] gather_parent1;
   logic [7:0]            gather_residual [UNITS];
   logic [7:0]            gather_bias [UNITS];
   logic [2:0]            gather_shift [UNITS];
@@ -310,8 +310,8 @@ module kl_dec_pre
   logic                   add_last;
   logic [CONTEXT_WIDTH-1:0] add_context;
   logic [STEP_WIDTH-1:0]  add_step;
-  logic [VALUE_BITS-1:0]  add_parent0 [UNITS];
-  logic [VALUE_BITS-1:0]  add_parent1 [UNITS];
+  logic [UNITS-1:0][VALUE_BITS-1:0] add_parent0;
+  logic [UNITS-1:0][VALUE_BITS-1:0] add_parent1;
   logic [7:0]             add_residual [UNITS];
   logic [7:0]             add_bias [UNITS];
   logic [2:0]             add_shift [UNITS];
