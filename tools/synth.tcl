@@ -33,8 +33,7 @@ set_dont_use {DFFHQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7* ICGx2* ICGx3* IC
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 set_port_buffer BUFx2_ASAP7_75t_L
 
-# Registers keep their names and polarity, for the sign-off's register-by-register checks. Bits of unpacked
-# arrays are named by first index and bit (-arrays bits below), as the sign-off's RTL reader names them.
+# Registers keep their names and polarity, for the sign-off's register-by-register checks
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -43,7 +42,7 @@ set_reset_inputs {rst_n cfg_rst_n}
 # Enables become clock gates of the kit
 set_clock_gating -cells ICGx1_ASAP7_75t_L
 
-read_rtl -arrays bits -top kalimba_lod -parameter LANES=$lanes -ignore_assertions $sources
+read_rtl -top kalimba_lod -parameter LANES=$lanes -ignore_assertions $sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # The reset synchronizers' test bypass stays one cell ahead of a kept net, so that test_mode at 0 cuts the

@@ -27,7 +27,7 @@ EQCHECK_LIBS = $(subst ' ','$(EQCHECK_COMMA) ',$(patsubst %,'%',$(strip $(EQCHEC
 	$(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeram_256x64.lib)))
 define EQUIVALENCE_RUN
 	rm -rf $(1) && mkdir -p $(1)/in
-	$(GATESYN) ref --top kalimba_lod -G LANES=$(LANES) --names slang --remove-port scan_out \
+	$(GATESYN) ref --top kalimba_lod -G LANES=$(LANES) --remove-port scan_out \
 	  $(patsubst %,--lib %,$(EQCHECK_LIB_FILES) $(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeram_256x64.lib) \
 	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1
 	python3 scripts/netlist_for_equivalence.py $(2) $(1)/in/net.v
