@@ -8,7 +8,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 LANES ?= 6
-NUM_CORES ?= 4
+NUM_CORES ?= 5
 PYTHON_EXE ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build/kalimba_lod
@@ -130,9 +130,10 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final | $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(call STAGE_REPORT,6_final)
 
-# ECO round on the final database, with the edits of ECO_EDITS if given. Its filled database starts the
-# flow variant eco, whose final report, DEF, netlist, parasitics and GDS the flow writes as for the base layout.
-ECO_EDITS ?=
+# ECO round on the final database, with the edits of ECO_EDITS (the clock buffers that the routed tree needs
+# larger by default). Its filled database starts the flow variant eco, whose final report, DEF, netlist,
+# parasitics and GDS the flow writes as for the base layout.
+ECO_EDITS ?= flow/eco_clock_slew.tcl
 # Sign-off read 2 to 4 ps less setup slack than the flow's extraction (run f3), so the round aims 10 ps above 0
 export KL_ECO_SETUP_MARGIN ?= 10
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/kalimba_lod/eco
