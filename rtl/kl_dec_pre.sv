@@ -243,7 +243,7 @@ module kl_dec_pre
   logic [7:0]            gather_residual [UNITS];
   logic [7:0]            gather_bias [UNITS];
   logic [2:0]            gather_shift [UNITS];
-  logic                  gather_drop [UNITS];
+  logic [UNITS-1:0]      gather_drop;
 
   for (genvar u = 0; u < UNITS; u++) begin : g_gather
     logic [VALUE_BITS-1:0] parent0_by_step [STEP_CHOICES];
@@ -315,7 +315,7 @@ module kl_dec_pre
   logic [7:0]             add_residual [UNITS];
   logic [7:0]             add_bias [UNITS];
   logic [2:0]             add_shift [UNITS];
-  logic                   add_drop [UNITS];
+  logic [UNITS-1:0]       add_drop;
   logic [VALUE_BITS-1:0]  add_value [UNITS];
 
   always_ff @(posedge clk) begin
@@ -355,21 +355,53 @@ module kl_dec_pre
     );
   end
 
-  // Results into the context's value store
-  for (genvar c = 0; c < CONTEXTS; c++) begin : g_store
-    for (genvar s = 0; s < STEPS; s++) begin : g_step
-      for (genvar u = 0; u < UNITS; u++) begin : g_unit
-        localparam int ITEM = pre_item(LANES, s, u);
+  // Results into the context's value store, a packed row for each context
+  localparam int ITEM_BITS = 16;
+  localparam logic [ITEM_BITS-1:0] ITEM_NONE = '1;
 
-        if (ITEM != SOURCE_NONE) begin : g_item
-          always_ff @(posedge clk) begin
-            if (!hold && add_valid && add_context == CONTEXT_WIDTH'(c) && add_step == STEP_WIDTH'(s)) begin
-              items[c][ITEM] <= add_value[u];
-            end
-          end
+  // Item of each unit and step, ITEM_NONE where there is none
+  function automatic logic [STEPS*UNITS*ITEM_BITS-1:0] item_map();
+    for (int s = 0; s < STEPS; s++) begin
+      for (int u = 0; u < UNITS; u++) begin
+        if (pre_item(LANES, s, u) == SOURCE_NONE) begin
+          item_map[(s * UNITS + u) * ITEM_BITS +: ITEM_BITS] = ITEM_NONE;
+        end else begin
+          item_map[(s * UNITS + u) * ITEM_BITS +: ITEM_BITS] = ITEM_BITS'(pre_item(LANES, s, u));
         end
       end
     end
+  endfunction
+
+  localparam logic [STEPS*UNITS*ITEM_BITS-1:0] ITEM_OF = item_map();
+
+  logic [ITEMS-1:0][VALUE_BITS-1:0] store_write;
+  logic [ITEMS-1:0]                 store_enable;
+
+  always_comb begin
+    store_write = '0;
+    store_enable = '0;
+    for (int s = 0; s < STEPS; s++) begin
+      for (int u = 0; u < UNITS; u++) begin
+        if (ITEM_OF[(s * UNITS + u) * ITEM_BITS +: ITEM_BITS] != ITEM_NONE && add_step == STEP_WIDTH'(s)) begin
+          store_write[ITEM_OF[(s * UNITS + u) * ITEM_BITS +: ITEM_BITS]] = add_value[u];
+          store_enable[ITEM_OF[(s * UNITS + u) * ITEM_BITS +: ITEM_BITS]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_store
+    logic [ITEMS-1:0][VALUE_BITS-1:0] store;
+
+    always_ff @(posedge clk) begin
+      if (!hold && add_valid && add_context == CONTEXT_WIDTH'(c)) begin
+        for (int i = 0; i < ITEMS; i++) begin
+          if (store_enable[i]) store[i] <= store_write[i];
+        end
+      end
+    end
+
+    assign items[c] = store;
   end
 
   // Offer of the oldest finished context
