@@ -100,3 +100,48 @@ use placement-estimated wires, routed figures extracted parasitics. Area is stan
      - 0
      - 151,040
      - 22,807, 68.5%
+   * - :doc:`signoff` f3 (frozen design, 8 um output strip)
+     - GDS, whole sign-off
+     - +2.2 (flow), -2.0 (sign-off)
+     - 0 (flow)
+     - +22.2 / +11.6
+     - 117,770 tracks over on 37,809 gcell edges in the first pass, none short of tracks at the end
+     - 0
+     - 151,954
+     - 22,668, 68.3%
+   * - :doc:`closing` f4 (exact extraction in the routed repair)
+     - GDS and ECO; sign-off stopped after slack and electrical passed
+     - +0.4, +11.5 after the ECO
+     - 0
+     - +31.1 / +12.3
+     - 113,691 in the first pass, none short at the end
+     - 0
+     - 154,343
+     - 22,910, 68.7%
+   * - :doc:`closing` f5 (tree aim 35 ps, clusters 20 um)
+     - GDS and ECO; sign-off stopped after the RTL comparison
+     - +16.3
+     - 0
+     - +31.4 / +12.3
+     - 115,208 in the first pass, none short at the end
+     - 0
+     - 151,265
+     - 22,617, 68.2%
+   * - :doc:`closing` f6 (packed pre-decoder arrays, clock buffer ECO)
+     - GDS and ECO; sign-off stopped after the RTL comparison
+     - +2.3, +10.3 after the ECO
+     - 0
+     - +34.6 / +11.6
+     - 114,021 in the first pass, none short at the end
+     - 0
+     - 151,084
+     - 22,623, 68.2%
+   * - :doc:`signoff_f7` f7 (pre-decoder store in packed rows)
+     - GDS and ECO, whole sign-off
+     - +7.0, +10.9 after the ECO
+     - 0
+     - +30.8 / +12.1
+     - 106,159 in the first pass, none short at the end
+     - 0
+     - 146,744
+     - 22,264, 67.6%
