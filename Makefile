@@ -76,7 +76,7 @@ $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
 	  flow/scan_swap.tcl flow/macro_place.tcl flow/pins.tcl flow/pdn.tcl FLOORPLAN_ARGS=$(FLOORPLAN_ARGS)
 
 $(STAMPS)/place: $(STAMPS)/floorplan FORCE
-	@$(STAMP) $@ $(STAMPS)/floorplan flow/scan_stitch.tcl
+	@$(STAMP) $@ $(STAMPS)/floorplan flow/scan_stitch.tcl flow/place_repair.tcl
 
 $(STAMPS)/cts: $(STAMPS)/place FORCE
 	@$(STAMP) $@ $(STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl
