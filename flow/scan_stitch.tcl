@@ -240,3 +240,9 @@ while {[llength $sinks] > 8} {
     incr level
 }
 puts "scan stitch: scan_en tree of $level levels, [llength $sinks] buffers on the port"
+
+# The scan multiplexers in front of the asynchronous-reset registers are kept as built. Timing repair would
+# otherwise fold them into the logic around them, and the chains could no longer be traced by the checks.
+set scan_muxes [get_cells -quiet *_scan_mux]
+set_dont_touch $scan_muxes
+puts "scan stitch: [llength $scan_muxes] scan multiplexers kept as built"
