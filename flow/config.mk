@@ -47,8 +47,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# Setup repair after the placer's own resizing, ahead of legalization
-export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+# Setup repair after legalization, then legalization again
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
