@@ -25,11 +25,13 @@ EQCHECK_LIB_FILES = $(foreach vt,L R SL,$(foreach kind,AO_$(vt)VT_SS_nldm_211120
 EQCHECK_COMMA := ,
 EQCHECK_LIBS = $(subst ' ','$(EQCHECK_COMMA) ',$(patsubst %,'%',$(strip $(EQCHECK_LIB_FILES) \
 	$(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeram_256x64.lib)))
+# The job lets an x of the reference take any value, so undriven nets, z and case pragmas in the RTL stop the run.
 define EQUIVALENCE_RUN
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(GATESYN) ref --top kalimba_lod -G LANES=$(LANES) --remove-port scan_out \
 	  $(patsubst %,--lib %,$(EQCHECK_LIB_FILES) $(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeram_256x64.lib) \
 	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1
+	! grep -E '^(undriven|z|full_case|parallel_case) ' $(1)/in/ref.findings
 	python3 scripts/netlist_for_equivalence.py $(2) $(1)/in/net.v
 	cp -r $(3)/hints $(1)/in/hints
 	sed -e "s|@LIBS@|$(EQCHECK_LIBS)|" tools/eqcheck.yaml > $(1)/job.yaml
