@@ -282,7 +282,7 @@ $(CLOCK_CHECKS): check-clock-tree-%:
 
 # Whole sign-off on the final layout, then the project's own checks
 signoff: $(LAYOUT_GDS) views picture check-floorplan equivalence
-	signoff run signoff/kalimba_lod.toml -D layout=$(LAYOUT); status=$$?; $(MAKE) --no-print-directory -k -j 2 checks || status=1; exit $$status
+	signoff run signoff/kalimba_lod.toml -D build=$(BUILD) -D layout=$(LAYOUT); status=$$?; $(MAKE) --no-print-directory -k -j 2 checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

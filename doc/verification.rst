@@ -282,3 +282,9 @@ Known gaps
   allows that up to the third ``cfg_clk`` edge after the fall, and holds to the rule exactly in test mode.
 * The bench cannot tell whether the domain entered reset at the second or the third edge. It judges transfers as
   accepted up to the third and requires the handshake outputs low only from there.
+* The footprint reads its six-entry depth and row choices, and the pre-decoder its three contexts, with indexes
+  that have spare codes (``kl_footprint.sv`` lines 246, 320 and 321, ``kl_dec_pre.sv`` lines 231, 232 and 238).
+  Simulation gives x past the end and synthesis picks a value, so the equivalence job takes that x as a
+  don't-care. By our reading of the RTL, the pre-decoder's index stays within its three contexts from reset on,
+  and the footprint's depth index reaches 6 or 7 only from stage registers without a reset, before their first
+  load. No assertion in the bench checks either bound.

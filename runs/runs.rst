@@ -145,3 +145,21 @@ use placement-estimated wires, routed figures extracted parasitics. Area is stan
      - 0
      - 146,744
      - 22,264, 67.6%
+   * - :doc:`placement_repair` f8 (setup repair before legalization)
+     - GDS and ECO; scan check failed, not signed off
+     - -178.0 placed, +11.1 routed, +10.7 after the ECO
+     - -35.4 placed, 0 routed
+     - +35.3 / +11.7
+     - 111,420 in the first pass, none short at the end
+     - 0
+     - 146,736
+     - 22,199, 67.5%
+   * - :doc:`placement_repair` f9 (repair after legalization, scan multiplexers kept)
+     - GDS and ECO, whole sign-off
+     - +13.1 placed, +4.4 routed, +10.4 after the ECO
+     - 0
+     - +31.3 / +11.7
+     - 108,150 in the first pass, none short at the end
+     - 0
+     - 146,945
+     - 22,108, 67.3%

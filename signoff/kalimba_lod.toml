@@ -2,14 +2,16 @@ include = "signoff/kalimba_lod.limits.toml"
 design = "design.json"
 patience = 3
 
-# The layout judged: eco (the ECO round's, the default) or final (the flow's own), as make's LAYOUT
+# The build folder and the layout judged: eco (the ECO round's, the default) or final (the flow's own), as
+# make's BUILD and LAYOUT
 [vars]
+build = "build/kalimba_lod"
 layout = "eco"
 
 [files]
-synth = "build/kalimba_lod/synth/kalimba_lod.v"
-def = "build/kalimba_lod/$layout.def"
-gds = "build/kalimba_lod/$layout.gds"
+synth = "$build/synth/kalimba_lod.v"
+def = "$build/$layout.def"
+gds = "$build/$layout.gds"
 
 # Scan ports in functional mode, which the specification leaves without a budget: a fifth of the period
 [[timing.port]]
