@@ -28,7 +28,7 @@ reading of the plan against the requirements, after the RTL existed.
        over an untaken P or sends P twice.
      - high
      - ``isect_ready`` drives the output register and the skid directly. The freeze register is set from the
-       skid's count, and a second skid entry takes the beat of the cycle that this adds.
+       skid's next state, so the pipeline holds in the cycle after the output register keeps a beat.
      - bench ``stalls`` and ``freeze``
    * - DR-3
      - A request is on the L1 pins when the freeze starts and ``l1_req_ready`` stays high for ten frozen edges. The

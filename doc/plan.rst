@@ -219,24 +219,25 @@ vertex units, so they must be busy 92% of the time.
 Freeze
 ------
 
-``isect_ready`` reaches only the clock gates of the output register, ``isect_valid`` and the count of a two-entry
-skid, since the output must know at each edge whether its beat was taken. With 285 ps outside, about 400 ps are left
-for that local logic. The freeze register is set from registered state only, the skid count and whether a beat
-enters the skid (``skid_count[1] | (skid_count[0] & push)``), so ``isect_ready`` never has to cross the die within
-its own cycle. The pipeline therefore holds from the second edge after ``isect_ready`` falls, one edge later than
-the first plan, and the second skid entry takes the beat of that extra cycle. The output register plus two skid
-entries cover every phase of ``isect_ready``, and one beat a cycle still leaves while it stays high. The L1 request
-register follows ``l1_req_ready`` with a load that waits until it is empty.
+``isect_ready`` drives the clock gates of the output register, ``isect_valid`` and the count of a two-entry skid,
+since the output must know at each edge whether its beat was taken. With 285 ps outside, about 400 ps are left for
+that logic and for the freeze. The freeze register is set from the skid's next state (the skid holds a beat), so
+the edge at which the output register keeps an untaken beat and the next beat enters the skid also sets the
+freeze, and in the next cycle every ``clk`` register of the pipeline and every SRAM enable holds. The output
+register plus one skid entry cover every phase of ``isect_ready``, and one beat a cycle still leaves while it
+stays high. The second skid entry is spare. The L1 request register follows ``l1_req_ready`` with a load that
+waits until it is empty.
 
 The handshake registers at the ports (the hit and L1 return skids, the L1 request register, the output register and
 its skid), the pass-through and the register port are outside the freeze. Freeze reaches the logic through clock-gate
 enables, from eight copies of the freeze register, one for each region, kept apart in synthesis and placed near
 the registers they hold. They have no reset, because the freeze condition is 0 from the second edge of a reset.
 
-From the east edge to the west column is about 270 um, and that path, from the skid count to the far freeze copies,
-is the block's reach risk. It has a whole cycle to itself, and each copy then drives only its own region's clock
-gates. The first plan had the same distance between the copies and the enables, where about 430 ps of the period
-were left for wire and a four-level buffer tree against about 335 ps needed.
+From the east edge to the west column is about 270 um, and that path, from ``isect_ready`` through the skid's
+count to the far freeze copies, is the block's reach risk. It has the 400 ps or so left after the port's budget,
+and each copy then drives only its own region's clock gates, with a whole cycle for that. The first plan had the
+same distance between the copies and the enables, where about 430 ps of the period were left for wire and a
+four-level buffer tree against about 335 ps needed.
 
 Register port and clock crossing
 --------------------------------

@@ -288,3 +288,6 @@ Known gaps
   don't-care. By our reading of the RTL, the pre-decoder's index stays within its three contexts from reset on,
   and the footprint's depth index reaches 6 or 7 only from stage registers without a reset, before their first
   load. No assertion in the bench checks either bound.
+* The bench sees the freeze only through the ports, where the output register and one skid entry hide it. That
+  the pipeline holds from the cycle after the output register keeps an untaken beat rests on the RTL and on no
+  assertion, and a freeze one edge later would pass every run, since the second skid entry takes that beat.

@@ -4,8 +4,8 @@
 // since the bus crosses the cache row. Stage 13 rotates them by the row's first bank into word order, and stage
 // 14 shifts them by the row's first value, clears the values past the row's end and adds the header. The output
 // register loads straight from isect_ready through its own clock gates, and a two-entry skid takes the beats that
-// arrive while it is stalled. We set the freeze from registered state only (output register, skid and the beat
-// about to enter), so isect_ready never reaches the freeze copies, which can then sit beside their regions.
+// arrive while it is stalled. The freeze register and its copies are set from the skid's next state, so the whole
+// pipeline holds in the cycle after isect_ready is seen low with a beat waiting.
 module kl_packer
   import kl_pkg::*;
 (
@@ -255,11 +255,10 @@ module kl_packer
     assign output_beat[OUTPUT_GROUP*group+:OUTPUT_GROUP] = part;
   end
 
-  // Freeze. Beats held or arriving are counted before isect_ready is known: with three in the output register
-  // and skid, or two and one entering, no beat may enter in the next cycle. One beat more than the exact count
-  // is held, which covers the cycle by which the freeze now trails isect_ready. The skid holds a beat only while
-  // the output register holds one, so the count is a plain function of the skid's count and the entering beat.
-  assign freeze_next = skid_count[1] || (skid_count[0] && push);
+  // Freeze. The pipeline holds while the skid holds a beat. isect_ready reaches the copies within its own cycle,
+  // which is the block's reach path: 285 ps outside, and the rest of the period for the count and the wire to the
+  // furthest copy. The second skid entry is spare.
+  assign freeze_next = skid_count_next != 2'd0;
 
   // Freeze copies, one per region and four for the packer; each must stay a flop of its own. They take no reset,
   // since freeze_next is low from the second edge of a reset on and a reset lasts 16 cycles at least, and so the
