@@ -28,19 +28,19 @@ remove_fillers
 
 # Edits, legalized, with the wires of their nets routed again
 if {[info exists ::env(KL_ECO_EDITS)] && $::env(KL_ECO_EDITS) ne ""} {
-    set before [net_signatures $block]
+    set signatures_before [net_signatures $block]
     global_route -start_incremental
     source $::env(KL_ECO_EDITS)
     detailed_placement
     check_placement -verbose
 
     set touched 0
-    set after [net_signatures $block]
+    set signatures_after [net_signatures $block]
     foreach net [$block getNets] {
         set name [$net getName]
         if {[$net getWire] eq "NULL"} continue
-        if {![dict exists $after $name] || ![dict exists $before $name] ||
-            [dict get $after $name] ne [dict get $before $name]} {
+        if {![dict exists $signatures_after $name] || ![dict exists $signatures_before $name] ||
+            [dict get $signatures_after $name] ne [dict get $signatures_before $name]} {
             odb::dbWire_destroy [$net getWire]
             incr touched
         }
