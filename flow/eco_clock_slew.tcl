@@ -7,8 +7,8 @@
 # which has no larger size here. A net still over 55 ps with a BUFx24 is long rather than heavy: with four sinks
 # or more, a copy of its driver (smaller if the gate in front needs it, or else a repeater halfway, one level deeper)
 # takes the sinks beyond the median distance, and with fewer, a repeater goes halfway to each sink over 40 um
-# away. A last round of sizing follows. Sizing aims at 50 ps, since the timer here read up to 6 ps less than the
-# sign-off timer on run f10.
+# away. A last round of sizing follows. Sizing aims at 50 ps, since the timer here read clock nets up to 6 ps
+# under the project's clock-tree check on run f10.
 
 set ::aim_ps 50
 set long_net_ps 55
