@@ -83,4 +83,8 @@ SLVT, the clock trees at both corners in both modes (insertion 331 to 404 ps at 
 of their mean), and all 50 floorplan and scan items on the placed and routed DEF. The flow took 7 minutes from
 synthesis to the ECO's GDS.
 
-f8 was not signed off, since its scan check failed.
+f8 was not signed off, since its scan check failed. The whole sign-off of f9 was stopped once its RTL comparison had
+failed, 36 minutes in: the RTL in the working tree already held the freeze change of f10
+(``runs/freeze_reach.rst``), and the comparison found the next states of the 12 freeze registers different. The 22
+checks that had finished by then passed. f9 was not run again,
+since f10 supersedes it.

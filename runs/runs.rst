@@ -155,7 +155,7 @@ use placement-estimated wires, routed figures extracted parasitics. Area is stan
      - 146,736
      - 22,199, 67.5%
    * - :doc:`placement_repair` f9 (repair after legalization, scan multiplexers kept)
-     - GDS and ECO, whole sign-off
+     - GDS and ECO, own checks; whole sign-off stopped
      - +13.1 placed, +4.4 routed, +10.4 after the ECO
      - 0
      - +31.3 / +11.7
@@ -163,3 +163,12 @@ use placement-estimated wires, routed figures extracted parasitics. Area is stan
      - 0
      - 146,945
      - 22,108, 67.3%
+   * - :doc:`freeze_reach` f10 (freeze from the skid's next state)
+     - GDS and ECO, whole sign-off
+     - +12.9 placed, 0.0 routed, +10.3 after the ECO
+     - 0
+     - +30.6 / +11.1
+     - 117,406 in the first pass, none short at the end
+     - 0
+     - 147,168
+     - 22,215, 67.5%

@@ -84,3 +84,18 @@ What is still open
 * The equivalence job. The sign-off's own equiv and rtl checks pass on the same netlist.
 * Against the requirements, as before: 146,744 cells instead of about 82,000, the freeze one clock edge later than
   asked, and placement before repair at -287 ps.
+
+Second whole run
+----------------
+
+With the stale row gone, a second whole run on the same ECO layout, at 10 cores with ``--record``, gave::
+
+    PASS  lock, size, placement, structure, grid, design, bench, crossings, equiv, coverage, lvs, macros,
+          parasitics, electrical, slack, corners, gatesim, power, routing, drc, ir, mutants, rtl, exceptions,
+          constrained, clocks, sdc, goals
+    N/A   frozen, rebuilt, antenna, levels, faults, record
+    SIGNOFF PASS kalimba_lod: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It took 84 minutes, and its figures equal the first run's (setup +12.8 ps, hold +12.0 ps, 196.06 mW). Layout f7
+is therefore signed off by the command, but not by the project's own scripts, since its clock-tree check fails on
+the one pin above. Runs f8 and f9 (``runs/placement_repair.rst``) take that up.
