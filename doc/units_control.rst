@@ -171,17 +171,18 @@ never repeats or drops a beat. A beat always enters the skid entry under the wri
 moves on when the output register does not take the beat at once, so the skid's data enables never depend on
 ``isect_ready``.
 
-The freeze register is set from registered state only, so ``isect_ready`` never reaches it. It rises when the
-output register, the skid and the beat entering from stage 14 would hold three beats, and in the next cycle every
-pipeline register and SRAM enable of the block holds. Beats that are taken in the same cycle are not counted, so
-the freeze rises a cycle later than an exact count of the beats would need and may fall a cycle later. The second
-skid entry covers that cycle. With ``isect_ready`` high the output register and stage 14 hold at most two beats,
-so the pipeline never freezes and a beat leaves every cycle. For example, when ``isect_ready`` drops in a stream
-of cached hits, two more beats enter the skid and the pipeline holds from the second cycle after the drop.
+The freeze register is set from the skid's next state: it is high after every edge at which the skid holds a
+beat. When ``isect_ready`` is low at an edge, the output register keeps its beat and the beat arriving from stage
+14 enters the skid, so the freeze rises at that edge, and in the next cycle every pipeline register and SRAM
+enable of the block holds. When ``isect_ready`` rises again, the output register takes the skid's beat, the
+freeze falls at the same edge and the pipeline moves on in the next cycle. With ``isect_ready`` high the skid
+stays empty, so the pipeline never freezes and a beat leaves every cycle. The second skid entry is spare. For
+example, when ``isect_ready`` drops in a stream of cached hits, one beat enters the skid at the first edge that
+sees it low, and the pipeline holds from the next edge on.
 
-Eight copies of the register, one per region, are kept as separate flops. Their input is a single registered
-condition, so each copy has a whole cycle to get from the east column to its region, and a whole cycle from there
-to the region's clock gates. The copies take no reset, since their input is low from the second edge of a reset.
+Eight copies of the register, one per region, are kept as separate flops. ``isect_ready`` reaches them within
+its own cycle, after the 285 ps outside, and each copy then has a whole cycle to reach its region's clock gates.
+The copies take no reset, since their input is low from the second edge of a reset.
 Stages 12, 13 and 14 and the output side of the packer hold on four more copies of their own.
 
 The packer and the cache each reset from a local register that follows the block's reset one cycle later, so the
