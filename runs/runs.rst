@@ -172,3 +172,6 @@ use placement-estimated wires, routed figures extracted parasitics. Area is stan
      - 0
      - 147,168
      - 22,215, 67.5%
+
+The whole sign-off of f10 is recorded in :doc:`signoff_f10`, and its cell count, split by kind of cell against the
+planned 82,000, in :doc:`cell_count`.
