@@ -7,3 +7,8 @@ RESET_X_NETLIST_SIM = $(POPPY) sim -nospecify --top reset_x_tb -f {files}
 
 # The RTL runs in four states too
 RESET_X_RTL_SIM = $(POPPY) sim --top reset_x_tb -f {files}
+
+# Freeze check: the RTL and the synthesized netlist, four threads each, and synthesis of a patched RTL copy
+FREEZE_RTL_SIM = $(POPPY) sim --threads 4 --top freeze_tb -f {files}
+FREEZE_NETLIST_SIM = $(POPPY) sim -nospecify --threads 4 --top freeze_tb -f {files}
+FREEZE_SYNTH = $(SYNTH_CMD) {out} 4 $(LANES) $(FUNC_SDC) {files}
