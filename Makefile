@@ -236,7 +236,8 @@ ci:
 	$(MAKE) equivalence LAYOUT=final || grep -q '^equivalence ' signoff/pending
 	$(MAKE) check-floorplan LAYOUT=final
 
-# Project checks on the final layout: scan shift, control outputs after reset, SLVT share, clock trees
+# Project checks on the final layout: scan shift, control outputs after reset, SLVT share, clock trees, and the
+# freeze on the synthesized netlist
 CHECKS := $(BUILD)/checks
 CHECK_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 CHECK_DEF ?= $(BUILD)/$(LAYOUT).def
@@ -253,8 +254,8 @@ CHECK_LIBS_fast = $(subst _SS_,_FF_,$(CHECK_LIBS_slow))
 CHECK_MODELS := --kit-models $(PLATFORM_DIR)/verilog/stdcell --models tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
 CLOCK_CHECKS := $(foreach mode,func shift,$(foreach corner,slow fast,check-clock-tree-$(mode)-$(corner)))
 
-.PHONY: checks check-scan-shift check-reset-x check-vt-share check-clock-tree $(CLOCK_CHECKS)
-checks: check-scan-shift check-reset-x check-vt-share check-clock-tree
+.PHONY: checks check-scan-shift check-reset-x check-vt-share check-clock-tree $(CLOCK_CHECKS) check-freeze
+checks: check-scan-shift check-reset-x check-vt-share check-clock-tree check-freeze
 
 check-scan-shift:
 	python3 scripts/check_scan_shift.py --netlist $(CHECK_NETLIST) --lef $(LEFS) $(CHECK_MODELS) \
@@ -279,6 +280,20 @@ $(CLOCK_CHECKS): check-clock-tree-%:
 	  CHECK_KIT_SLEW_PS=$(CHECK_CLOCK_SLEW_PS) CHECK_REPORT=$(CHECKS)/clock_$*.txt \
 	  sta -no_init -exit scripts/check_clock_tree.tcl > $(CHECKS)/clock_$*.log 2>&1; status=$$?; \
 	  grep -E '^(func|shift|FAIL|check-clock-tree)' $(CHECKS)/clock_$*.log; exit $$status
+
+# Freeze under random intersection stalls, register by register on the synthesized netlist, and the index bounds
+# on the RTL. FREEZE_PATCH names a bad input: the RTL copy in the run folder gets that patch (and is synthesized
+# again for the netlist run), and the check must then fail.
+FREEZE_NETLIST ?= $(SYNTH_DIR)/kalimba_lod.v
+FREEZE_PATCH ?=
+check-freeze:
+	status=0; \
+	python3 scripts/check_freeze.py --rtl $(RTL_FILES) $(CHECK_MODELS) --bench tb/freeze_tb.sv --cases tests/cases \
+	  --work $(CHECKS)/freeze_rtl --simulate '$(FREEZE_RTL_SIM)' $(if $(FREEZE_PATCH),--patch $(FREEZE_PATCH)) || status=1; \
+	python3 scripts/check_freeze.py --netlist $(FREEZE_NETLIST) --lef $(LEFS) $(CHECK_MODELS) --bench tb/freeze_tb.sv \
+	  --cases tests/cases --work $(CHECKS)/freeze_netlist --simulate '$(FREEZE_NETLIST_SIM)' \
+	  $(if $(FREEZE_PATCH),--patch $(FREEZE_PATCH) --patch-rtl $(RTL_FILES) --synthesize '$(FREEZE_SYNTH)') || status=1; \
+	exit $$status
 
 # Whole sign-off on the final layout, then the project's own checks
 signoff: $(LAYOUT_GDS) views picture check-floorplan equivalence

@@ -1,10 +1,10 @@
 Project checks
 ==============
 
-After the sign-off command, ``make signoff`` runs four checks of our own on the final layout. Three cover
-targets that the command does not measure (the scan chains, the control outputs after reset and the share of
-SLVT cells). The fourth reads the clock trees at the slow and fast corners in both modes, where the command
-reads clock-pin slew at the typical corner only. ``make checks`` runs them alone. Each check prints what it
+After the sign-off command, ``make signoff`` runs five checks of our own. Three cover targets that the command
+does not measure (the scan chains, the control outputs after reset and the share of SLVT cells). The fourth reads
+the clock trees at the slow and fast corners in both modes, where the command reads clock-pin slew at the typical
+corner only. The fifth looks inside the design for the freeze and for array indexes in range. ``make checks`` runs them alone. Each check prints what it
 measured and exits non-zero on a miss, on a missing input and on anything it cannot read. Their inputs are make
 variables, so that they can be pointed at any netlist, layout, parasitics or constraints.
 
@@ -33,6 +33,11 @@ variables, so that they can be pointed at any netlist, layout, parasitics or con
      - final netlist, SPEF of the corner, SDC of the mode, Liberty of the corner
      - a port register's clock arrives more than 30 ps from the mean of the port registers, a pin of a tree is
        over the slew limit, or a tree net has no parasitics
+   * - Freeze and index bounds
+     - ``scripts/check_freeze.py``, ``tb/freeze_tb.sv``
+     - RTL files and the synthesized netlist, with the same models and the test cases
+     - a register inside the freeze changes or an SRAM is enabled in a frozen cycle, a freeze copy is late, or
+       an array index is out of range in a valid stage
 
 The two simulations run in the four-state simulator named in ``tools/checks.mk``. The kit ships cell Verilog for
 its RVT cells only, so each check writes, in its run folder, a model file of the cells that the design uses,
@@ -183,6 +188,185 @@ from the change alone:
 * An SDC that sources the functional constraints and adds ``set_max_transition 50 -clock_path [all_clocks]``.
   The script takes the constraints' limit in place of the kit's (``slew limit 50 ps: the constraints'
   clock-path limit``) and finds 349 pins over it.
+
+Freeze and index bounds
+-----------------------
+
+The fifth check, ``make check-freeze``, runs with the other four in ``make checks`` and ``make signoff``. It looks
+inside the design, which the sign-off testbench may not do. The Freeze section of the design plan sets the rule:
+the freeze register is high in the cycle after an edge at which the packer's skid holds a beat, and in that cycle
+every ``clk`` register of the pipeline and every SRAM enable holds. At the ports the output register and the spare
+skid entry hide a freeze that comes one edge late, so every sign-off run would pass with one. The check also
+asserts the bounds of the array indexes listed in Verification, Known gaps.
+
+``tb/freeze_tb.sv`` drives ``kalimba_lod`` at its ports and plays, from ``tests/cases``, the random scenario (1,500
+commands), the miss scenario, 1,500 repeats of the miss scenario's first 16 hits and 3,000 of its first 4 in
+random order, and 1,200 commands of the cached scenario. Every beat is checked against its expected beat, under a
+tag of the bench's own. The L1 model answers each request after 8 to 58 cycles and interleaves the lines of
+different requests.
+``isect_ready`` switches every 100 to 400 cycles among five patterns (always high, random, bursts of lows of up
+to 40 cycles, toggling, short lows), and ``l1_req_ready`` and the gaps on the hit link are random. Pass-through
+traffic runs throughout. Beside the hits, the register port reads ``ID`` and unmapped addresses and writes
+unmapped addresses, and during the miss phases it writes ``INVALIDATE``. Those hits have no neighbors, so an
+invalidation changes no row, and the token travels the pipeline while it freezes. The scenarios' own register
+writes wait until every row has returned.
+
+The bench keeps its own count of the beats held at the output. The count goes up at each edge that ends a cycle
+that is not frozen while stage 14 holds a beat (``s14_valid``), and down at each edge at which the port takes a
+beat. The skid holds the count less ``isect_valid``, and the cycle after an edge at which it holds a beat is
+frozen. At every edge the design's skid count must equal the bench's. In each frozen cycle the bench checks:
+
+* every ``clk`` flop of the netlist that is not in the table below has the same value after the edge that ends
+  the cycle as before it, in four states (an unknown value that stays unknown counts as held),
+* ``ce_in`` of each of the 16 SRAM macros is low at the end of the cycle (``we_in`` alone does nothing while
+  ``ce_in`` is low, and is only counted),
+* the eight region copies of the freeze register and the packer's four copies are high.
+
+A copy that is high in a cycle that is not frozen is counted as an early freeze and does not fail the check.
+
+``scripts/check_freeze.py`` reads the synthesized netlist, in which every register keeps its RTL name and its
+value, inverted, on ``QN``. It traces each flop's clock through clock gates and buffers to ``clk`` or
+``cfg_clk``, sorts the ``clk`` flops by the name patterns below, and writes the bench's probes with one
+reference for each flop. A class that matches no flop fails the check, so a renamed register cannot leave the
+table silently. The same bench then runs on the RTL, without the flop list, for the SRAM enables, the freeze
+copies and the index assertions.
+
+.. list-table:: Registers outside the freeze
+   :header-rows: 1
+   :widths: 22 42 8 28
+
+   * - Class
+     - Names
+     - Flops
+     - Why it may change in a frozen cycle
+   * - freeze register
+     - ``u_packer`` ``g_freeze[*].copy``, ``freeze_12``, ``freeze_13``, ``freeze_14``, ``pipe_freeze``
+     - 12
+     - loaded from the skid's next state at every edge (design plan, Freeze)
+   * - output register and skid
+     - ``u_packer`` ``isect_valid``, ``g_output_beat[*].part``, ``skid_*``
+     - 1,247
+     - handshake registers of the intersection link (design plan, Freeze)
+   * - hit link skid
+     - ``u_hit_port.*``
+     - 591
+     - the hit link's skid, with the settings copied in beside each record and the invalidation token that joins
+       there (design plan, Freeze and Register port)
+   * - L1 request side
+     - ``u_l1_port`` ``l1_req_*``, ``queue_*``, ``request_taken``, ``id_depth``, ``id_edges``; ``u_tags``
+       ``request_*``, ``requests_open``
+     - 643
+     - the request register, its queue and the tag stage's request register and credit count follow
+       ``l1_req_ready``, and the depth and edges kept per id are written by the same request (design plan,
+       Freeze; Control path and memories, L1 port)
+   * - L1 return skid
+     - ``u_l1_port`` ``l1_rsp_ready``, ``skid_*``
+     - 1,040
+     - handshake registers of the L1 return (design plan, Freeze)
+   * - SRAM read captures
+     - ``u_cache`` ``capture_count``, ``head_side``, ``tail_side``, ``g_bank[*].g_copy[*].held``,
+       ``g_bank[*].u_bank.capture_*``, ``read_issued``, ``issued_*``; ``u_staging`` ``capture_*``,
+       ``read_pending``
+     - 3,331
+     - the two-entry captures, and the flag and side fields of the read in the SRAM that feeds them, which must
+       take the read that returns in the first frozen cycle (design plan, Cache)
+   * - register port
+     - ``u_regs.*``
+     - 74
+     - the register port (design plan, Freeze)
+   * - invalidation report
+     - ``u_tags.inv_apply``
+     - 1
+     - the tag stage's one-cycle report of an applied invalidation to the register port, loaded at every edge,
+       since a report held through a freeze would be taken twice (design plan, Freeze; Control path and
+       memories, Tag stage)
+   * - pass-through
+     - ``u_node_pipe.*``
+     - 1,026
+     - never frozen, always two cycles (design plan, Pass-through)
+
+Of the 28,739 flops of the synthesized netlist, 20,696 on ``clk`` must hold, 7,965 on ``clk`` are outside the
+freeze and 78 are on ``cfg_clk``.
+
+Index bounds
+~~~~~~~~~~~~
+
+On the RTL the bench asserts, at every ``clk`` cycle, the three index reads past an array end that Verification,
+Known gaps lists. Each is checked where the value read is loaded for a valid stage, as the RTL reads it, and must
+be known and below the array's size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Index
+     - Checked while
+   * - ``row_at_depth_4[depth_choice[n]]`` in the footprint, for each natural depth n
+     - ``depth_choice[n]`` below 6
+     - ``front_run`` and ``valid_4``
+   * - ``depth_choice_6[natural_depth]`` and ``row_choice_6[natural_depth]`` in the footprint
+     - ``natural_depth`` below 6
+     - ``front_run`` and ``valid_6``
+   * - ``block[step_context]``, ``edges[step_context]`` and ``items[step_context]`` in the pre-decoder
+     - ``step_context`` below the number of contexts (3 at 6 lanes)
+     - ``step_valid`` and not ``hold``
+
+An index out of range where the stage is not valid is only counted.
+
+Results
+~~~~~~~
+
+On the synthesized netlist of the signed-off design the bench ran 35,205 cycles in 66 s, with 7,300 hits and rows
+checked, 1,379 L1 requests, 106 register accesses beside the traffic (32 of them invalidations) and 5,152 frozen
+cycles in 1,988 runs of up to 39 cycles. In 3,871 frozen cycles stage 14 held a beat. Of the 20,696 flops that
+must hold, 20,101 changed in some open cycle and 17,935 changed at the edge just before a freeze began. No SRAM
+was enabled in a frozen cycle, against 97,857 enables of an SRAM in open cycles. ``we_in`` was high with ``ce_in``
+low 3,739 times in frozen cycles. No freeze copy was late or early, and the skid count always matched.
+
+No register that must hold changed in a frozen cycle, and the netlist run passes in 85 s.
+
+The first run failed on one register. ``u_tags.inv_apply``, the tag stage's report of an applied invalidation to
+the register port, fell at the end of the first cycle of a freeze when the token was applied at the edge that
+started it (five times in the run). It is loaded with ``probe_inv && run`` at every edge, so it is high for
+exactly one cycle for each applied token, like the tag stage's request to the L1 port. No document placed such a
+register, and the design plan now puts both with the parts outside the freeze that they feed, since a held event
+would be taken twice. The RTL was not changed. The final netlist of the layout (``FREEZE_NETLIST`` set to
+``6_final.v``) gave the same result as the synthesized one before that, in 74 s, and was not run again.
+
+On the RTL the run takes 2 s and passes: every one of 43,800, 7,300 and 11,032 checked reads (in the table's
+order) had its index in range. ``depth_choice`` was unknown in 36 reads (six cycles, each natural depth) while
+stage 4 held no valid hit, from a bias not yet loaded. ``make check-freeze`` took 69 to 87 s in all.
+
+Bad inputs
+~~~~~~~~~~
+
+``FREEZE_PATCH=NAME`` applies a small patch to a copy of the RTL in the run folder. The RTL run simulates the copy
+and the netlist run synthesizes it again (about 15 s) and simulates that netlist. ``FREEZE_NETLIST`` names another
+netlist for the unpatched run. Each patch made the check fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Patch
+     - Change
+     - Result
+   * - ``late-freeze``
+     - the eight region copies load from a register of the skid's next state, one edge late
+     - RTL: ``COPY FAIL cycle 269 freeze copy 0 is 0 in a frozen cycle``, and cache and staging SRAMs enabled in frozen
+       cycles. Netlist: 3,654 register changes in 11 frozen cycles, the first ``u_decoder.u_pre.add_bias[0][0]``
+       in the first cycle of a freeze, besides the same copy and SRAM failures.
+   * - ``footprint-index``
+     - the depth clamp lets a biased depth of 6 through
+     - ``INDEX FAIL cycle 6292 footprint depth_choice[5] = 6 indexes row_at_depth_4 in a valid stage 4``, then
+       beats with unknown bits
+   * - ``predecode-index``
+     - a thread that claims a context takes the next one's number
+     - ``INDEX FAIL cycle 206 pre-decoder step_context = 3 of 3 contexts in a valid step``, then wrong beats
+
+The index patches were run on the RTL only (``scripts/check_freeze.py`` with ``--rtl`` and ``--patch``). The
+bench stops its traffic after 20 failures, so a patched run is short. The netlist run of the signed-off design
+passes, so the failures of ``late-freeze`` come from the patch.
 
 Running the checks
 ------------------

@@ -229,7 +229,9 @@ stays high. The second skid entry is spare. The L1 request register follows ``l1
 waits until it is empty.
 
 The handshake registers at the ports (the hit and L1 return skids, the L1 request register, the output register and
-its skid), the pass-through and the register port are outside the freeze. Freeze reaches the logic through clock-gate
+its skid), the pass-through and the register port are outside the freeze. So are the registers that feed them one
+event each (the tag stage's request and its report of an applied invalidation), since a held event would be
+taken twice. Freeze reaches the logic through clock-gate
 enables, from eight copies of the freeze register, one for each region, kept apart in synthesis and placed near
 the registers they hold. They have no reset, because the freeze condition is 0 from the second edge of a reset.
 

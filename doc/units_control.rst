@@ -72,7 +72,9 @@ lost, at the cost of some idle cycles near the limits.
 An invalidation arrives as a token in place of a hit (``ea_inv``), in the order in which hits were accepted, and is
 applied when it leaves the probe register. Valid slots turn invalid, and filling slots get their drop flag, so they
 still serve the hits already waiting and are then discarded. The tag stage reports the token to the register port
-with ``inv_apply`` one cycle later, from a register, and the register port then acknowledges the access.
+with ``inv_apply`` one cycle later, from a register, and the register port then acknowledges the access. That
+register is loaded at every edge, frozen or not, and is high for exactly one cycle for each applied token. It
+belongs to the register port's side of the freeze, because a report held through a freeze would be taken again.
 
 The tag stage and the miss queue are reset from a local register that follows ``rst_n`` one cycle later, so the
 block-wide reset net drives a single flop here. ``front_hold`` is high in reset, so the front end waits for that
@@ -108,7 +110,8 @@ only while it is empty and its valid flop clears on ``l1_req_ready``, so a reque
 and is never repeated. ``l1_req_ready`` arrives late in the cycle and reaches only that flop and the credit flop.
 A taken request leaves one idle cycle before the next one, so requests go out at most every other cycle, which
 matches L1 returning one line a cycle and two lines a request. The queue, the request register and the credit
-count in the tag stage are outside the freeze. Each taken request returns a credit one cycle later.
+count in the tag stage are outside the freeze, and so are the depth and edges kept for each id, which the same
+request writes. Each taken request returns a credit one cycle later.
 
 Returned lines land in a two-entry skid with a registered ``l1_rsp_ready``, which is low only when the skid will
 be full. Each free entry samples the return pins in every cycle and a transfer only marks the entry as taken, so

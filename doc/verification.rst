@@ -285,9 +285,12 @@ Known gaps
 * The footprint reads its six-entry depth and row choices, and the pre-decoder its three contexts, with indexes
   that have spare codes (``kl_footprint.sv`` lines 246, 320 and 321, ``kl_dec_pre.sv`` lines 231, 232 and 238).
   Simulation gives x past the end and synthesis picks a value, so the equivalence job takes that x as a
-  don't-care. By our reading of the RTL, the pre-decoder's index stays within its three contexts from reset on,
-  and the footprint's depth index reaches 6 or 7 only from stage registers without a reset, before their first
-  load. No assertion in the bench checks either bound.
-* The bench sees the freeze only through the ports, where the output register and one skid entry hide it. That
-  the pipeline holds from the cycle after the output register keeps an untaken beat rests on the RTL and on no
-  assertion, and a freeze one edge later would pass every run, since the second skid entry takes that beat.
+  don't-care. This bench cannot see the indexes. The freeze check (Project checks, Freeze and index bounds)
+  asserts on the RTL that each index is known and in range wherever its stage is valid, and it held in every
+  checked read.
+* The bench sees the freeze only through the ports, where the output register and one skid entry hide it, so a
+  freeze one edge later would pass every run. The freeze check (Project checks, Freeze and index bounds) looks
+  inside instead, register by register on the synthesized netlist, and passes. Its first run found that
+  ``u_tags.inv_apply``, the one-cycle report of an applied invalidation, changes in the first cycle of a freeze.
+  The design plan now puts such event registers outside the freeze with the register port, and the check counts
+  it there.
