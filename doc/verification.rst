@@ -221,18 +221,18 @@ What has been run
 
 The runs were last made on the RTL of the working tree, with the row choice of the base microtriangle, ``rst_n`` and
 ``cfg_rst_n`` synchronized on assertion and the token invalidation in place. Every run passes in Verilator, in
-``tb/run_bench.sh`` and in sign-off's bench check. The twelve runs simulate about 141,500 ``clk`` cycles. Sign-off's
-build of the bench took 46 s of wall time for them while two other sign-off checks ran beside it, and it did not
-report them as over its 40 s. The directed and protocol tests were first run on an earlier
-state of the same RTL, which already had the new row choice, and passed there too, so none of them is waiting for
-RTL work.
+``tb/run_bench.sh`` and in sign-off's bench check. The twelve runs simulate about 183,800 ``clk`` cycles. In
+sign-off's bench check they took 16.6 s of simulation in all, within its 40 s, the longest being the protocol run
+(33,700 cycles, 3.3 s), the resets run (32,100 cycles, 3.1 s) and the registers run (29,500 cycles, 2.8 s). The
+directed and protocol tests were first run on an earlier state of the same RTL, which already had the new row
+choice, and passed there too, so none of them is waiting for RTL work.
 
-Sign-off's coverage check reaches 98.7% of the lines (1,404 of 1,422) and 98.4% of the branches (608 of 618) over
-all runs. What stays uncovered is a default case of the cache's word layout, a few decoder conditions and
+Sign-off's coverage check reaches 98.9% of the lines (1,332 of 1,347) and 98.9% of the branches (604 of 611) over
+all runs, in a run of the function checks alone with the new protocol tests. What stays uncovered is a default case of the cache's word layout, a few decoder conditions and
 branches of the adder's underflow and overflow handling.
 
-The mutant check passes: 28 of the 30 mutants drawn over all modules and all 20 drawn in control logic are
-caught. In the first draw with the new runs four mutants survived, and each got a test aimed at it:
+The mutant check passes: all 30 mutants drawn over all modules and all 20 drawn in control logic are caught.
+Five mutants have survived a draw since the new runs were added, and each got a test aimed at it:
 
 .. list-table::
    :header-rows: 1
@@ -241,10 +241,25 @@ caught. In the first draw with the new runs four mutants survived, and each got 
      - What it does
      - Test added, and the result
    * - ``kl_edge_agree``, bypass of the entry written in the same cycle, ``!= 0xFFFFF`` inverted
-     - The second of two back-to-back hits on one subtriangle should miss the first one's entry and be entered
-       again
-     - Protocol test 8 now has hit X ahead of the pair and looks X up in the probe, so that a second entry pushes
-       X out early. The mutant still survives, and we have not yet found why no row shows it.
+     - Synthesis unrolls the search, so the mutant sits in one copy only, for neighbor 0 and table entry 26. A hit
+       whose neighbor 0 is the subtriangle that the hit just ahead of it writes into entry 26 misses that entry
+     - Protocol test 8 looks up only the subtriangle's own index, in entry 2, so it could not catch it. The edge
+       bypass test (protocol run) sends three hits back to back on each of 33 new subtriangles: A enters it at
+       depth 3 or 2, B finds it at depth 1 or 0, and P at depth 5 has it as all three neighbors and must read B's
+       level from the entry that B rewrites. This takes every entry in turn. 65 hits on ``0xFFFFF`` follow, with a
+       depth-5 hit right behind a depth-0 entry of ``0xFFFFF`` at every entry. The generator checks that each lost
+       bypass changes P's row 31. Caught.
+   * - ``kl_tags``, one slot's claim stuck at 0 in the registered key comparison (``probe_equal``)
+     - Again one copy only: slot 24, top byte of the key (subtriangle bits 19:12). The hit right behind a miss
+       that claims slot 24 compares that byte with the slot's old key instead of the one being claimed
+     - Slot claims (protocol run). Rounds of hits go back to back into an idle block, so the first hit of a pair
+       claims the least recently used slot, which runs through all 32 slots. In 32 pairs the second hit has the
+       first one's key, which differs from the old key in every byte, and must join the fill with no request of
+       its own. In four more parts, one for each byte, the second hit has the old key and the first differs from
+       it in that byte alone (byte 0 through an edge level). It must fetch its own block, and its row differs
+       from the first hit's. The bench checks every row, the number of L1 requests of each pair (1 or 2), and that
+       each pair was accepted at consecutive edges. Caught, by a wrong row and by the request count. The counts
+       rely on the plan's cache (32 slots, least recently used victim, no request for a hit on a filling slot).
    * - ``kl_tags``, a slot's filling state stuck, and its free flag stuck at 0
      - One slot is never used, and the cache holds 31 lattices
      - Every slot in use (32 lattices fetched, then found again with no L1 request). Both are caught.
@@ -253,8 +268,11 @@ caught. In the first draw with the new runs four mutants survived, and each got 
      - ``rst_n`` in cycles 4 to 25 of a write in test mode, where ``reg_ack`` may not rise while ``rst_n`` is low.
        Caught.
 
-The second survivor of the last draw is new with the changed tag RTL: one slot's claim stuck at 0 in the
-registered key comparison of ``kl_tags`` (``probe_equal``). It has no test of its own yet.
+Both new tests were also run on a copy of the RTL with the same change made in each of the 32 entries for each
+of the four lookups of the bypass, and in each of the 32 slots for each of the four key bytes of the comparison.
+The protocol run failed with a wrong row in all 256 cases. The pair-count check of the slot claims failed on a
+case file cut short, and the check of consecutive acceptance failed when the bench left random gaps between the
+two hits.
 
 The two mutants that survived the earlier runs (an edge-table lookup of ``0xFFFFF`` and the comparison of +0 with
 -0) are now covered by the ``bench_cases`` file. The new runs have not yet been made in the four-state simulator or

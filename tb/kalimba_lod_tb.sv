@@ -2061,6 +2061,8 @@ module kalimba_lod_tb;
   localparam int GroupReplay = 11;
   localparam int GroupConfigReset = 12;
   localparam int GroupFill = 13;
+  localparam int GroupBypass = 14;
+  localparam int GroupClaims = 15;
 
   // Command index of hit k of a group of the loaded scenario
   function automatic int group_hit(int group, int k);
@@ -2535,6 +2537,81 @@ module kalimba_lod_tb;
     end
   endtask
 
+  // Hits right behind the table entry that they read: A enters a subtriangle and B finds it, then P reads B's
+  // rewrite of it through all three neighbors, at every entry; then index 0xFFFFF behind an entry of 0xFFFFF. The
+  // generator makes sure that each lost bypass would change the row.
+  task automatic edge_bypass();
+    $display("INFO cycle %0d edge bypass: hits right behind the table entry they read", cycle);
+    quiesce();
+    hit_queue_limit = 4;
+    play(group_start[GroupBypass], group_start[GroupBypass+1]);
+    hit_queue_limit = 2;
+    wait_idle();
+  endtask
+
+  // Rounds of hits separated by quiesce commands, each sent back to back into an idle block. In a pair the first
+  // hit claims the least recently used slot. A second hit with the same key must join its fill with no request of
+  // its own, and any other second hit, which the case file gives the key that the slot held, must miss and fetch
+  // its own block. The request counts rely on the plan's cache: 32 slots, least recently used victim, and no new
+  // request for a hit on a filling slot.
+  task automatic slot_claims();
+    int index;
+    int last;
+    int pairs;
+    int round_hits[$];
+    int tags[$];
+    int expected;
+    longint requests;
+    $display("INFO cycle %0d slot claims: a hit right behind the miss that claims a slot", cycle);
+    quiesce();
+    l1_mode = L1Fixed;
+    l1_latency = 4;
+    index = group_start[GroupClaims];
+    last = group_start[GroupClaims+1];
+    pairs = 0;
+    while (index < last && !finishing) begin
+      case (cmd_mem[index][271:264])
+        8'h00: begin
+          round_hits.delete();
+          tags.delete();
+          while (index < last && cmd_mem[index][271:264] == 8'h00) begin
+            round_hits.push_back(index);
+            index++;
+          end
+          requests = l1_requests;
+          hit_queue_limit = round_hits.size() == 2 ? 4 : 2;
+          foreach (round_hits[k]) begin
+            push_hit(round_hits[k]);
+            tags.push_back(int'(hit_queue[$][255:240]));
+          end
+          hit_queue_limit = 2;
+          wait_idle();
+          if (round_hits.size() == 2) begin
+            if (tag_accept[tags[1]] != tag_accept[tags[0]] + 1) begin
+              fail($sformatf("bench error: slot claim pair %0d accepted at edges %0d and %0d", pairs,
+                             tag_accept[tags[0]], tag_accept[tags[1]]));
+            end
+            expected = cmd_mem[round_hits[0]][127:0] == cmd_mem[round_hits[1]][127:0] &&
+                       cmd_mem[round_hits[0]][239:160] == cmd_mem[round_hits[1]][239:160] ? 1 : 2;
+            if (l1_requests - requests != longint'(expected)) begin
+              fail($sformatf("slot claim pair %0d (commands %0d and %0d): %0d L1 requests, expected %0d", pairs,
+                             round_hits[0], round_hits[1], l1_requests - requests, expected));
+            end
+            pairs++;
+          end
+        end
+        8'h01: begin
+          scenario_write(index);
+          index++;
+        end
+        default: index++;
+      endcase
+    end
+    if (pairs < 5 * 32) begin
+      fail($sformatf("bench error: %0d slot claim pairs in the case file, at least 160 expected", pairs));
+    end
+  endtask
+
   task automatic run_protocol();
     load_scenario(ScenarioProtocol);
     play(0, group_start[0]);
@@ -2553,6 +2630,8 @@ module kalimba_lod_tb;
     protocol_replay();
     protocol_freeze_over_read();
     slots_all_used();
+    edge_bypass();
+    slot_claims();
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------

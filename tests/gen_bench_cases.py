@@ -30,6 +30,9 @@ BASE_FILL = 0x01500000
 # The testbench finds the new content of a changed block at this address bit
 SHADOW_BIT = 1 << 33
 
+# Cache slots, from the plan's Cache section
+SLOTS = 32
+
 
 def fp32_bits(value):
     return struct.unpack("<I", struct.pack("<f", value))[0]
@@ -110,6 +113,7 @@ class Scenario:
         fields = fields_for_depth(natural) if fields is None else fields
         hit = km.Hit(*fields, u, v, subtri, *neighbors, len(self.beats) & 0xFFFF)
         result = self.model.hit(hit)
+        self.last_depth, self.last_edges = result.depth, tuple(result.agreed)
         row = base_row(u, v, result.depth)
         if result.row != row:
             self.model_row_differs += 1
@@ -386,8 +390,203 @@ def scenario_protocol(memory):
     assert first != first_new and second != second_new
     scenario.write(km.REG_BLOCK_BASE, BASE_PROTOCOL)
     scenario.write(km.REG_INVALIDATE, 0)
+
+    edge_bypass(scenario, memory)
+    slot_claims(scenario)
     scenario.group()
     return scenario
+
+
+def row_differs(block, depth, row, values, edge_sets):
+    """Whether every one of the other edge levels changes the row."""
+    return all(km.decode_lattice(block, depth, edges)[row] != values for edges in edge_sets)
+
+
+def edge_bypass(scenario, memory):
+    """Group 14: the entry written by the hit ahead, looked up by the hit right behind it.
+
+    Triples back to back on a new subtriangle S each: A enters S at depth 3 or 2, B on S at depth 1 or 0 must find
+    A's entry in the same edge, and P on S at depth 5, row 31, with S as all three neighbors, must read B's level
+    from the entry that B rewrites in the same edge. 33 triples take every entry of the table in turn. A lost
+    bypass of the subtriangle gives a second entry for S, so P reads A's and B's levels ORed. A lost bypass of
+    neighbor k leaves P's edge k at 5. Row 31 holds vertices of all three edges, so each case changes it. Then 65
+    hits on subtriangle 0xFFFFF, each taking a new entry, with a depth-5 hit (row 31) right behind a depth-0 one at
+    every entry. Their neighbors are 0xFFFFF, which must not match the entry of the 0xFFFFF hit ahead."""
+    rng = random.Random(25)
+    scenario.group()
+    scenario.write(km.REG_INVALIDATE, 0)
+    shifts = {level: 2 for level in range(1, 6)}
+    biases = {1: 5, 2: -7, 3: 3, 4: 1, 5: 1}
+    for index in range(33):
+        subtri = 0x01000 + index
+        line = line_of(BASE_PROTOCOL, subtri)
+        anchors = [rng.getrandbits(11) for _ in range(3)]
+        memory.put(line, km.build_block(anchors, shifts, biases, random_residuals(rng)))
+        first, second = (3, 1) if index % 2 == 0 else (2, 0)
+        scenario.hit(subtri, first, 0x1000, 0x1000)
+        scenario.hit(subtri, second, 0x2000, 0x1000)
+        values = scenario.hit(subtri, 5, 0, 0x0800, neighbors=(subtri, subtri, subtri),
+                              expect_edges=(second, second, second))
+        wrong = [tuple(5 if k == lost else second for k in range(3)) for lost in range(3)]
+        wrong.append((first | second,) * 3)
+        assert row_differs(km.parse_block(scenario.model.block_bits(line)), 5, 31, values, wrong), index
+
+    line = line_of(BASE_PROTOCOL, NONE)
+    anchors = [rng.getrandbits(11) for _ in range(3)]
+    memory.put(line, km.build_block(anchors, shifts, biases, random_residuals(rng)))
+    for index in range(65):
+        reading = index % 2 == 1 if index < 32 else index % 32 % 2 == 0
+        if reading:
+            values = scenario.hit(NONE, 5, 0, 0x0800, expect_edges=(5, 5, 5))
+            wrong = [tuple(0 if k == lost else 5 for k in range(3)) for lost in range(3)]
+            assert row_differs(km.parse_block(scenario.model.block_bits(line)), 5, 31, values, wrong), index
+        else:
+            scenario.hit(NONE, 0, 0x1000, 0x1000)
+
+
+class SlotMirror:
+    """Keys of the cache slots in recency order, least recently used first, for a cache whose hits are spaced
+    so that every slot is free again before the next one: a miss replaces the least recently used key."""
+
+    def __init__(self):
+        self.order = list(range(SLOTS))
+        self.key = {slot: None for slot in self.order}
+
+    def find(self, key):
+        for slot, held in self.key.items():
+            if held == key:
+                return slot
+        return None
+
+    def access(self, key):
+        slot = self.find(key)
+        if slot is None:
+            slot = self.order[0]
+            self.key[slot] = key
+        self.order.remove(slot)
+        self.order.append(slot)
+        return slot
+
+    def clear(self):
+        for slot in self.order:
+            self.key[slot] = None
+
+
+def key_quarters(key):
+    """The tag's 32-bit key {subtri, depth, edges} in the four bytes that the tag stage compares separately."""
+    subtri, depth, edges = key
+    value = subtri << 12 | depth << 9 | edges[2] << 6 | edges[1] << 3 | edges[0]
+    return [value >> (8 * quarter) & 0xFF for quarter in range(4)]
+
+
+def slot_claims(scenario):
+    """Group 15: pairs back to back whose first hit P claims the least recently used slot.
+
+    Rounds are separated by quiesce commands, so each starts in an idle block with every slot free. First 32
+    depth-0 lattices fill the cache, then 32 pairs in which the second hit Q has P's key and must join P's fill
+    with no request of its own, and P's key differs from the slot's old key in every byte of the tag compare.
+    Then four parts, one for each byte of the key: after an invalidation, 32 lattices fill the cache, and in
+    each pair Q has the key that P's slot held and P differs from it in that byte alone. Q must miss and fetch
+    its own block, and must not join P's fill, whose row then differs from Q's. A join pair with a new key moves
+    the victim on when the least recently used slot was already claimed in that part. Byte 0 holds edge levels
+    only, so there P and Q are on one subtriangle at depth 1 and differ in edge 0, through neighbor 0 set to Y,
+    whose depth-0 entry is kept in the edge table. Every slot is P's victim in the first part and in each of the
+    four."""
+    scenario.group()
+    model = scenario.model
+    mirror = SlotMirror()
+    records = {}
+    fresh = [0x07000]
+    helper = 0x06FFF
+
+    def send(subtri, depth, neighbors, u, v):
+        values = scenario.hit(subtri, depth, u, v, neighbors=neighbors)
+        key = (subtri, scenario.last_depth, scenario.last_edges)
+        records[key] = (subtri, depth, neighbors)
+        return key, values
+
+    def fill(first, stride, depth):
+        scenario.write(km.REG_INVALIDATE, 0)
+        scenario.quiesce()
+        mirror.clear()
+        for index in range(SLOTS):
+            key, _ = send(first + stride * index, depth, (NONE, NONE, NONE), 0x2000, 0x2000)
+            mirror.access(key)
+        scenario.quiesce()
+
+    def join(depth):
+        subtri = fresh[0]
+        fresh[0] += 1
+        slot = mirror.order[0]
+        key, _ = send(subtri, depth, (NONE, NONE, NONE), 0x1000, 0x2000)
+        mirror.access(key)
+        send(subtri, depth, (NONE, NONE, NONE), 0x3000, 0x1000)
+        scenario.quiesce()
+        return slot
+
+    # Joins, with keys that differ from the old one in every byte
+    fill(0x01100, 1, 0)
+    joined = set()
+    for index in range(SLOTS):
+        old = mirror.key[mirror.order[0]]
+        slot = mirror.order[0]
+        key, _ = send(0x02200 + index, 1, (NONE, NONE, NONE), 0x1000, 0x2000)
+        assert all(a != b for a, b in zip(key_quarters(old), key_quarters(key))), (old, key)
+        assert mirror.access(key) == slot
+        joined.add(slot)
+        send(0x02200 + index, 1, (NONE, NONE, NONE), 0x3000, 0x1000)
+        scenario.quiesce()
+    assert len(joined) == SLOTS
+
+    # Q on the evicted key, P differing from it in one byte
+    for quarter, first, stride in ((3, 0x03000, 1), (2, 0x04000, 1), (1, 0x05000, 32), (0, 0x06000, 1)):
+        depth = 1 if quarter == 0 else 0
+        fill(first, stride, depth)
+        claimed = set()
+        rounds = 0
+        while len(claimed) < SLOTS:
+            rounds += 1
+            assert rounds < 4 * SLOTS, quarter
+            slot = mirror.order[0]
+            old = mirror.key[slot]
+            subtri, _, neighbors = records[old]
+            if quarter == 0:
+                other = (NONE if neighbors[0] == helper else helper, NONE, NONE)
+            else:
+                other = neighbors
+                subtri ^= {3: 0x80000, 2: 0x00800, 1: 0x00001}[quarter]
+            if quarter == 0:
+                edges = (0 if other[0] == helper else depth, depth, depth)
+            else:
+                edges = old[2]
+            if slot in claimed or mirror.find((subtri, depth, edges)) is not None:
+                join(depth)
+                continue
+            if quarter == 0:
+                table = model.edge_table
+                if table.find(helper) is None:
+                    key, _ = send(helper, 0, (NONE, NONE, NONE), 0x1000, 0x1000)
+                    mirror.access(key)
+                    scenario.quiesce()
+                    continue
+                if table.find(helper) == table.next_entry and table.find(subtri) is None:
+                    # P's new entry would take Y's; a new subtriangle pushes Y out first
+                    join(depth)
+                    continue
+            key, _ = send(subtri, depth, other, 0, 0x9000)
+            differing = [q for q in range(4) if key_quarters(key)[q] != key_quarters(old)[q]]
+            if mirror.find(key) is not None or differing != [quarter]:
+                raise AssertionError((quarter, key, old))
+            assert mirror.access(key) == slot
+            claimed.add(slot)
+            line = line_of(BASE_PROTOCOL, subtri)
+            block = km.parse_block(model.block_bits(line))
+            stolen = km.decode_lattice(block, depth, key[2])[1]
+            expected = send(*records[old][:3], 0x1000, 0x9000)
+            assert expected[0] == old, (expected[0], old)
+            assert expected[1] != stolen or key[0] != old[0], (quarter, old)
+            mirror.access(old)
+            scenario.quiesce()
 
 
 BUILDERS = (scenario_rows, scenario_bias, scenario_cases, scenario_protocol)
