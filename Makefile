@@ -227,7 +227,8 @@ gate-route: $(RESULTS)/5_route.odb
 	  --route-log $(LOGS)/5_2_route.log
 
 # Continuous integration: function checks, the flow through detailed routing with its gates, the early
-# sign-off of the placed design, equivalence of the last netlist, and the floorplan and scan check
+# sign-off of the placed design, equivalence of the last netlist, the floorplan and scan check, and the freeze
+# check
 ci:
 	$(MAKE) function
 	$(MAKE) final
@@ -235,6 +236,7 @@ ci:
 	signoff run signoff/kalimba_lod.toml --early $(BUILD)/placed.def --out build/ci/early
 	$(MAKE) equivalence LAYOUT=final || grep -q '^equivalence ' signoff/pending
 	$(MAKE) check-floorplan LAYOUT=final
+	$(MAKE) check-freeze
 
 # Project checks on the final layout: scan shift, control outputs after reset, SLVT share, clock trees, and the
 # freeze on the synthesized netlist
