@@ -275,8 +275,9 @@ case file cut short, and the check of consecutive acceptance failed when the ben
 two hits.
 
 The two mutants that survived the earlier runs (an edge-table lookup of ``0xFFFFF`` and the comparison of +0 with
--0) are now covered by the ``bench_cases`` file. The new runs have not yet been made in the four-state simulator or
-on a netlist.
+-0) are now covered by the ``bench_cases`` file. The sign-off's gatesim check ran every run, the new protocol tests
+included, on the synthesized and the final netlist of f10 and passed. The new tests have not been run in the
+four-state simulator.
 
 Known gaps
 ----------

@@ -54,3 +54,38 @@ What is still open
 Two items stay in ``signoff/pending``. The design has 147,168 cells after the ECO round, against about 82,000
 planned, with ``LANES`` at 6, the bottom of its range. The limits file plans 164,000 cells, twice the requirement's
 82,000, which the size check therefore bounds too loosely.
+
+Second whole run, with the new tests
+------------------------------------
+
+The layout and the RTL stayed those of f10. The testbench gained the protocol tests for the two surviving mutants
+(commit ff555c2), and the project's own checks gained the freeze check (commit 6d84285). The whole sign-off ran
+again on the same ECO layout with 11 cores and ``--record`` and took 103 minutes::
+
+    SIGNOFF PASS kalimba_lod: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure written to ``runs/signoff.csv`` came out as in the first run, slack, power and drop included. The
+function checks changed as the tests did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First run
+     - Second run
+   * - mutants, all modules
+     - 28 of 30
+     - 30 of 30
+   * - mutants, control logic
+     - 20 of 20
+     - 20 of 20
+   * - coverage, lines and branches
+     - 98.9%, 98.9%
+     - 98.9%, 98.9%
+   * - bench and gatesim
+     - 16 and 24 items passed
+     - 16 and 24 items passed, the protocol run now 33,693 cycles
+
+The own checks (``make -j 2 checks``) all passed on the same layout in 7 minutes, the freeze check among them: on
+the synthesized netlist, 20,696 registers inside the freeze held and all 16 SRAMs stayed disabled in 5,152 frozen
+cycles of 35,205, in 131 s with the sign-off sharing the machine.
