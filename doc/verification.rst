@@ -276,8 +276,9 @@ two hits.
 
 The two mutants that survived the earlier runs (an edge-table lookup of ``0xFFFFF`` and the comparison of +0 with
 -0) are now covered by the ``bench_cases`` file. The sign-off's gatesim check ran every run, the new protocol tests
-included, on the synthesized and the final netlist of f10 and passed. The new tests have not been run in the
-four-state simulator.
+included, on the synthesized and the final netlist of f10 and passed. The protocol run, which holds the new tests, also
+passes in the four-state simulator (33,693 cycles, 2,407 hits accepted and 2,406 beats checked, as in
+Verilator). The other runs were not repeated there.
 
 Known gaps
 ----------
