@@ -497,7 +497,7 @@ def slot_claims(scenario):
     mirror = SlotMirror()
     records = {}
     fresh = [0x07000]
-    helper = 0x06FFF
+    spacer = 0x06FFF
 
     def send(subtri, depth, neighbors, u, v):
         values = scenario.hit(subtri, depth, u, v, neighbors=neighbors)
@@ -551,12 +551,12 @@ def slot_claims(scenario):
             old = mirror.key[slot]
             subtri, _, neighbors = records[old]
             if quarter == 0:
-                other = (NONE if neighbors[0] == helper else helper, NONE, NONE)
+                other = (NONE if neighbors[0] == spacer else spacer, NONE, NONE)
             else:
                 other = neighbors
                 subtri ^= {3: 0x80000, 2: 0x00800, 1: 0x00001}[quarter]
             if quarter == 0:
-                edges = (0 if other[0] == helper else depth, depth, depth)
+                edges = (0 if other[0] == spacer else depth, depth, depth)
             else:
                 edges = old[2]
             if slot in claimed or mirror.find((subtri, depth, edges)) is not None:
@@ -564,12 +564,12 @@ def slot_claims(scenario):
                 continue
             if quarter == 0:
                 table = model.edge_table
-                if table.find(helper) is None:
-                    key, _ = send(helper, 0, (NONE, NONE, NONE), 0x1000, 0x1000)
+                if table.find(spacer) is None:
+                    key, _ = send(spacer, 0, (NONE, NONE, NONE), 0x1000, 0x1000)
                     mirror.access(key)
                     scenario.quiesce()
                     continue
-                if table.find(helper) == table.next_entry and table.find(subtri) is None:
+                if table.find(spacer) == table.next_entry and table.find(subtri) is None:
                     # P's new entry would take Y's; a new subtriangle pushes Y out first
                     join(depth)
                     continue
