@@ -49,7 +49,7 @@ read_sdc -read_dir /opt/signoff $sdc
 # raw reset off in timing. Merged into the logic behind it, the raw reset reached thousands of registers.
 set_dont_touch [get_nets {rst_sync_n cfg_rst_sync_n}]
 
-synthesize -effort high -stages $out/stages
+synthesize -stages $out/stages
 write_hints $out/hints
 
 report_results > $out/results.txt
