@@ -61,8 +61,10 @@ Effect of ``rst_n`` alone
   all edge entries empty, the register values of the register table).
 * Outstanding L1 requests are forgotten. Integration requirement: the L1 side of the link is reset by the same
   ``rst_n``, so no line is returned for a request that was made before the reset.
-* A register access that is in flight completes after the release. It is performed after the release, so a write
-  takes effect on the reset values. ``reg_ack`` rises only after the release.
+* A register access that has not been acknowledged when ``rst_n`` falls is performed after the release, so a
+  write takes effect on the reset values. ``reg_ack`` rises only after the release.
+* An access whose ``reg_ack`` rose before ``rst_n`` fell is complete and is not performed again, so a write it made
+  is lost with the other settings. ``reg_ack`` stays high until ``reg_req`` falls and then falls as in any handshake.
 * The pass-through ignores ``rst_n`` and keeps its two-cycle latency throughout.
 
 Effect of ``cfg_rst_n`` alone

@@ -86,7 +86,11 @@ Each run is one set of plusargs. ``+period_ns`` sets the clk period (0.709 ns by
        writes, and one more in a back-to-back cached stream. The run fails unless some hit and some row are
        transferred between a fall and the reset's entry.
        Both resets together. Then ``rst_n`` in each of the first 45 clk cycles of a ``LOD_BIAS`` write, which
-       covers the whole four-phase transfer, ``cfg_rst_n`` in each of them, and both in every fourth, each followed
+       covers the whole four-phase transfer, and in every third cycle from 8 to 44 of a write whose requester
+       holds ``reg_req`` for 12 cfg_clk cycles after ``reg_ack`` rises, past the release. A write acknowledged
+       before ``rst_n`` fell must read back 0, one not yet acknowledged must read back its value, and ``reg_ack``
+       must stay high while ``reg_req`` is held. The run fails unless both kinds occur, the first also with
+       ``reg_req`` held. Then ``cfg_rst_n`` in each of the first 45 cycles, and both in every fourth, each followed
        by an access in the first cfg_clk cycle after the release. Then, with ``test_mode`` high, where the
        synchronizers are bypassed, ``rst_n`` in each of cycles 4 to 25 of a ``LOD_BIAS`` write, while its
        acknowledge is on its way back (``reg_ack`` must then never rise while ``rst_n`` is low), and both resets.
@@ -221,9 +225,12 @@ What has been run
 
 The runs were last made on the RTL of the working tree, with the row choice of the base microtriangle, ``rst_n`` and
 ``cfg_rst_n`` synchronized on assertion and the token invalidation in place. Every run passes in Verilator, in
-``tb/run_bench.sh`` and in sign-off's bench check. The twelve runs simulate about 183,800 ``clk`` cycles. In
-sign-off's bench check they took 16.6 s of simulation in all, within its 40 s, the longest being the protocol run
-(33,700 cycles, 3.3 s), the resets run (32,100 cycles, 3.1 s) and the registers run (29,500 cycles, 2.8 s). The
+``tb/run_bench.sh`` and in sign-off's bench check. The twelve runs simulate about 185,400 ``clk`` cycles. In
+sign-off's bench check they took 17.8 s of simulation in all, within its 40 s, the longest being the resets run
+(33,750 cycles, 3.6 s), the registers run (29,500 cycles, 3.0 s) and the protocol run (33,700 cycles, 3.0 s). The
+strict check of ``rst_n`` against an acknowledged write came after the coverage and mutant runs below, and has
+been run only there and in ``tb/run_bench.sh``. In the resets run 35 writes were acknowledged before the fall (9
+of them with ``reg_req`` held past the release) and 23 were not. The
 directed and protocol tests were first run on an earlier state of the same RTL, which already had the new row
 choice, and passed there too, so none of them is waiting for RTL work.
 
@@ -274,6 +281,11 @@ The protocol run failed with a wrong row in all 256 cases. The pair-count check 
 case file cut short, and the check of consecutive acceptance failed when the bench left random gaps between the
 two hits.
 
+On a copy of the RTL whose register port keeps its internal request while ``reg_req`` is held after the
+acknowledge, so that an acknowledged write is performed again after the release of ``rst_n``, the resets run
+failed in 8 of its held writes (``rst_n 20 cycles into a LOD_BIAS write of 7 (acknowledged before the fall):
+reads 00000007, expected 00000000``).
+
 The two mutants that survived the earlier runs (an edge-table lookup of ``0xFFFFF`` and the comparison of +0 with
 -0) are now covered by the ``bench_cases`` file. The sign-off's gatesim check ran every run, the new protocol tests
 included, on the synthesized and the final netlist of f10 and passed. The protocol run, which holds the new tests, also
@@ -287,9 +299,6 @@ Known gaps
   either way: repeats of the last hit, whose depth is already clamped at 0 or 5 on the side of the new bias. Hits
   whose result would differ are never sent inside the window, so an RTL that applied a write to a hit accepted
   before ``reg_req`` would pass there. Hits accepted before ``reg_req`` and held by a freeze are checked exactly.
-* The interface document does not say what a ``rst_n`` does to a write that was already acknowledged while
-  ``reg_req`` is still high. The bench accepts the written value or the reset value there, and fails on anything
-  else.
 * Scan chains and ``scan_en`` are held at zero, and ``test_mode`` is raised only for the reset bypass. Scan is
   covered by its own shift simulation.
 * The bench reads ``LANES`` only through the ``ID`` register, and checks that it lies between 6 and 20.
@@ -299,7 +308,8 @@ Known gaps
   slots, which the interface does not state.
 * The interface says that ``reg_ack`` rises only after the release of ``rst_n``. Since ``rst_n`` is now
   synchronized on assertion, an acknowledge already on its way can still arrive just after the fall. The bench
-  allows that up to the third ``cfg_clk`` edge after the fall, and holds to the rule exactly in test mode.
+  allows that up to the third ``cfg_clk`` edge after the fall, and holds to the rule exactly in test mode. Such
+  an access was performed before the reset, so a write acknowledged there must read back 0. No run has seen one.
 * The bench cannot tell whether the domain entered reset at the second or the third edge. It judges transfers as
   accepted up to the third and requires the handshake outputs low only from there.
 * The footprint reads its six-entry depth and row choices, and the pre-decoder its three contexts, with indexes

@@ -1036,6 +1036,10 @@ module kalimba_lod_tb;
   bit          reg_job_aborted = 1'b0;
   bit          reg_job_write = 1'b0;
   realtime     reg_job_ack_time = -1;
+  realtime     reg_job_req_fall_time = -1;
+  bit          reg_job_ack_dropped = 1'b0;
+  int          reg_hold_cycles = 0;
+  int          reg_hold_left = 0;
   logic [3:0]  reg_job_addr = '0;
   logic [31:0] reg_job_data = '0;
   logic [31:0] reg_job_rdata = '0;
@@ -1086,7 +1090,11 @@ module kalimba_lod_tb;
             reg_job_ack_time = last_cfg_rise;
             reg_job_rdata = reg_rdata;
             if (!reg_job_write && $isunknown(reg_rdata)) fail("reg_rdata unknown while reg_ack is high");
-            reg_req = 1'b0;
+            reg_hold_left = reg_hold_cycles;
+            if (reg_hold_left == 0) begin
+              reg_req = 1'b0;
+              reg_job_req_fall_time = $realtime;
+            end
             reg_state = 2;
             reg_wait = 0;
           end else if (++reg_wait > 3000) begin
@@ -1097,7 +1105,14 @@ module kalimba_lod_tb;
           end
         end
         default: begin
-          if (reg_ack === 1'b0) begin
+          // A requester may keep reg_req high for a while after the acknowledge
+          if (reg_req) begin
+            if (reg_ack !== 1'b1) reg_job_ack_dropped = 1'b1;
+            if (--reg_hold_left <= 0) begin
+              reg_req = 1'b0;
+              reg_job_req_fall_time = $realtime;
+            end
+          end else if (reg_ack === 1'b0) begin
             reg_state = 0;
             reg_accesses++;
             reg_job_done = 1'b1;
@@ -1167,6 +1182,8 @@ module kalimba_lod_tb;
     reg_job_done = 1'b0;
     reg_job_aborted = 1'b0;
     reg_job_ack_time = -1;
+    reg_job_req_fall_time = -1;
+    reg_job_ack_dropped = 1'b0;
     reg_job_active = 1'b1;
     reg_job_pending = 1'b1;
     wait (reg_job_done);
@@ -2637,14 +2654,25 @@ module kalimba_lod_tb;
   // ---------------------------------------------------------------------------------------------------------------
   // Resets
 
-  // A LOD_BIAS write cut by rst_n at the given clk cycle after reg_req rises. A write not yet acknowledged is
-  // performed after the release. One already acknowledged may be undone by the reset or performed again.
-  task automatic rst_during_write(input int offset, input logic [3:0] value);
+  // A LOD_BIAS write cut by rst_n at the given clk cycle after reg_req rises, with reg_req held for the given
+  // number of cfg_clk cycles after reg_ack rises. A write acknowledged before rst_n falls is complete, so it is
+  // lost with the other settings and never performed again, and reg_ack stays high until reg_req falls. A write
+  // not yet acknowledged is performed after the release.
+  int rst_write_acknowledged = 0;
+  int rst_write_held = 0;
+  int rst_write_on_way = 0;
+  int rst_write_pending = 0;
+
+  task automatic rst_during_write(input int offset, input logic [3:0] value, input int hold);
     logic [31:0] rdata;
+    logic [31:0] expected;
     bit aborted;
-    bit acknowledged;
-    acknowledged = 1'b0;
+    bit before_fall;
+    bit on_way;
+    string kind;
+    realtime release_time;
     reg_lock();
+    reg_hold_cycles = hold;
     fork
       reg_access_raw(1'b1, 4'h1, {28'd0, value}, rdata, aborted);
       begin
@@ -2653,19 +2681,34 @@ module kalimba_lod_tb;
         #(100ps);
         steps(offset);
         rst_pulse(16);
+        release_time = $realtime;
       end
     join
+    reg_hold_cycles = 0;
     reg_unlock();
-    // An acknowledge up to three cfg_clk edges after the fall may come from an access performed just before the
-    // clk domain entered reset. In test mode the reset acts at once.
-    acknowledged = reg_job_ack_time >= 0 &&
-                   reg_job_ack_time <= rst_fall_time + (test_mode ? 0.0 : 3.0 * cfg_period_ps / 1000.0);
     if (aborted) fail("write cut short by rst_n alone");
+
+    // An acknowledge up to three cfg_clk edges after the fall comes from an access performed just before the
+    // clk domain entered reset, so the reset undoes it as well. In test mode the reset acts at once.
+    before_fall = reg_job_ack_time >= 0 && reg_job_ack_time < rst_fall_time;
+    on_way = !before_fall && reg_job_ack_time >= 0 &&
+             reg_job_ack_time <= rst_fall_time + (test_mode ? 0.0 : 3.0 * cfg_period_ps / 1000.0);
+    expected = before_fall || on_way ? 32'h0 : {28'd0, value};
+    kind = "not acknowledged";
+    if (before_fall) kind = "acknowledged before the fall";
+    if (on_way) kind = "acknowledged while the reset entered";
+    if (before_fall) rst_write_acknowledged++;
+    if (before_fall && reg_job_req_fall_time > release_time) rst_write_held++;
+    if (on_way) rst_write_on_way++;
+    if (!before_fall && !on_way) rst_write_pending++;
+
+    if (reg_job_ack_dropped) begin
+      fail($sformatf("rst_n %0d cycles into a LOD_BIAS write: reg_ack fell while reg_req was held high", offset));
+    end
     reg_read(4'h1, rdata);
-    if (!acknowledged && rdata !== {28'd0, value}) begin
-      fail($sformatf("rst_n %0d cycles into a LOD_BIAS write: reads %h, expected %h", offset, rdata, value));
-    end else if (acknowledged && rdata !== {28'd0, value} && rdata !== 32'h0) begin
-      fail($sformatf("rst_n %0d cycles into a LOD_BIAS write: reads %h, expected %h or 0", offset, rdata, value));
+    if (rdata !== expected) begin
+      fail($sformatf("rst_n %0d cycles into a LOD_BIAS write of %h (%s): reads %h, expected %h", offset, value,
+                     kind, rdata, expected));
     end
     bias_now = signed_bias(rdata[3:0]);
   endtask
@@ -2864,7 +2907,17 @@ module kalimba_lod_tb;
 
     $display("INFO cycle %0d phase: resets swept across a register write", cycle);
     // Resets swept across a register transfer
-    for (int offset = 0; offset < 45; offset++) rst_during_write(offset, 4'(1 + offset % 7));
+    for (int offset = 0; offset < 45; offset++) rst_during_write(offset, 4'(1 + offset % 7), 0);
+    // The requester keeps reg_req high for 12 cfg_clk cycles after reg_ack, so rst_n also meets an acknowledged
+    // write whose reg_req is still high, through the whole reset
+    for (int offset = 8; offset < 45; offset += 3) rst_during_write(offset, 4'(1 + offset % 7), 12);
+    $display("INFO rst_n across a write: %0d acknowledged before the fall (%0d with reg_req high past the release),",
+             rst_write_acknowledged, rst_write_held);
+    $display("INFO %0d acknowledged while the reset entered, %0d not acknowledged", rst_write_on_way,
+             rst_write_pending);
+    if (rst_write_held == 0 || rst_write_acknowledged == rst_write_held || rst_write_pending == 0) begin
+      fail("the rst_n sweep lacks an acknowledged write with reg_req high or low, or one not yet acknowledged");
+    end
     for (int offset = 0; offset < 45; offset++) begin
       cfg_rst_during_write(offset, 4'(9 + offset % 6), 4'(offset % 3), 1'b0);
     end
@@ -2878,7 +2931,7 @@ module kalimba_lod_tb;
     steps(4);
     bypass_reset = 1'b1;
     // rst_n across the middle of a LOD_BIAS write, where its acknowledge is on its way back
-    for (int offset = 4; offset < 26; offset++) rst_during_write(offset, 4'(1 + offset % 7));
+    for (int offset = 4; offset < 26; offset++) rst_during_write(offset, 4'(1 + offset % 7), 0);
     fork
       begin
         cfg_rst_assert();
