@@ -79,7 +79,7 @@ $(STAMPS)/place: $(STAMPS)/floorplan FORCE
 	@$(STAMP) $@ $(STAMPS)/floorplan flow/scan_stitch.tcl flow/place_repair.tcl
 
 $(STAMPS)/cts: $(STAMPS)/place FORCE
-	@$(STAMP) $@ $(STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl
+	@$(STAMP) $@ $(STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl
 
 $(STAMPS)/route: $(STAMPS)/cts FORCE
 	@$(STAMP) $@ $(STAMPS)/cts flow/route_layers.tcl tools/route_repair.tcl

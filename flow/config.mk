@@ -61,7 +61,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # read over 60 ps at SS once routed (run f3), with 35 ps and 20 um, 244.
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
 	-sink_clustering_size 12 -sink_clustering_max_diameter 20 -max_skew 20 -max_slew 35 -repair_clock_nets
-export HOLD_SLACK_MARGIN = 10
+# No hold margin of our own: under the sign-off aim the repair already pads ends that meet hold narrowly, for
+# coupling and variation, and a margin here is paid on top of that. With 10 ps, f10 had 4,263 more hold buffers
+# than the same placement with none (runs/cell_reduction.rst).
+export HOLD_SLACK_MARGIN = 0
 export KL_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100

@@ -75,6 +75,8 @@ foreach entry $::sram_clock_pins {
 
 global_connect
 
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
 # Port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1
 source $::env(KL_SDC_FILE)
