@@ -64,8 +64,10 @@ passes when its output stays unknown for exactly the traced number of edges and 
 inverted where the traced polarity says so, with no unknown. The length is therefore seen twice, in the netlist
 and in the simulation, and each must agree with the other.
 
-On the final layout the trace found 31 ``clk`` chains of 930 or 931 registers and a ``cfg_clk`` chain of 78,
-28,921 registers in all, with no lockup latch. All 32 chains passed in 11 s.
+On the layout of the first full pass (run f0) the trace found 31 ``clk`` chains of 930 or 931 registers and a
+``cfg_clk`` chain of 78, 28,921 registers in all, with no lockup latch. All 32 chains passed in 11 s. On f14, whose
+chains were ordered again after the clock tree, it found chains of 924 or 925 and 78, 28,739 registers, and all
+passed in 8 s.
 
 It was seen to fail on two copies of the final netlist:
 
@@ -108,7 +110,7 @@ out as well, because they hold no switching logic, and because the flow fills in
 them would dilute the share. The netlist holds none of them. Given the final DEF, the script checks that its
 logic cells equal the netlist's and prints the share with the physical cells counted in, for information.
 
-On the final layout the share was 15.5% (23,638 SLVT of 152,646 logic cells, with 21.8% LVT and 62.7% RVT). With
+On the layout of run f0 the share was 15.5% (23,638 SLVT of 152,646 logic cells, with 21.8% LVT and 62.7% RVT). With
 the 138,445 tap, filler and decap cells counted in it would be 14.5%. The check takes 3 s.
 
 It was seen to fail on a copy of the final netlist with every ``SDFHx1_ASAP7_75t_R`` renamed to its SLVT twin:
@@ -139,7 +141,7 @@ In the shift mode, where ``scan_en`` is held at 1, the timer passes no rising ed
 ``scan_en`` for the arrivals only. ``scan_en`` meets the trees only at those ``SE`` pins, and the gates' clock
 arcs do not depend on it. The slews are read with the mode's constraints as written.
 
-Each of the four sessions takes about 2.5 minutes and 1.7 GB. On the final layout (152,646 cells), every tree
+Each of the four sessions takes about 2.5 minutes and 1.7 GB. On the layout of run f0 (152,646 cells), every tree
 net carried parasitics:
 
 .. list-table::
@@ -390,5 +392,5 @@ The make variables below name the inputs. The defaults are the final results of 
      - 60, the slew limit where the constraints set none
 
 ``make checks`` runs them all, and ``make check-clock-tree-MODE-CORNER`` one timing session. With ``-j 2`` the
-whole set took 5 minutes on the final layout, most of it in the four timing sessions. Each check keeps its
+whole set took 5 minutes on the layout of run f0, most of it in the four timing sessions. Each check keeps its
 simulation log or timing report in the ``checks`` folder of the build.

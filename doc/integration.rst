@@ -82,4 +82,6 @@ Test
 
 The block has 32 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 30 hold ``clk`` registers and chain 31
 holds ``cfg_clk`` registers. In the shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. The
-ASAP7 scan flop has only an inverting output, so a chain may invert the data that passes through it.
+ASAP7 scan flop has only an inverting output, so a chain may invert the data that passes through it. The chains
+are ordered by location and again by clock-tree leaf after the tree is built, so patterns must take the chain
+order and polarity from the final netlist that is handed over, not from an earlier one.

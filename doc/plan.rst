@@ -296,8 +296,8 @@ Size
 The count is set by the decoder's contexts and scheduler, the tags and the front end's flops rather than by the
 lanes, so no value of ``LANES`` reaches 82,000 placed cells. We set it to 6, the nearest, which also keeps the
 design just inside the sign-off's capacity of about 110,000 synthesized cells. At 6 lanes the decoder finishes 26.7
-microvertices a cycle on misses, 4.45 a lane against the 4 required. Layout adds about 20% (scan, clock tree,
-buffers and hold buffers), so the routed design has about 151,000 cells.
+microvertices a cycle on misses, 4.45 a lane against the 4 required. Layout adds about 30% (clock tree, timing
+repair and hold buffers), so the routed design has about 140,000 cells (139,936 in run f14).
 
 Floorplan
 ---------

@@ -228,15 +228,15 @@ The runs were last made on the RTL of the working tree, with the row choice of t
 ``tb/run_bench.sh`` and in sign-off's bench check. The twelve runs simulate about 185,400 ``clk`` cycles. In
 sign-off's bench check they took 17.8 s of simulation in all, within its 40 s, the longest being the resets run
 (33,750 cycles, 3.6 s), the registers run (29,500 cycles, 3.0 s) and the protocol run (33,700 cycles, 3.0 s). The
-strict check of ``rst_n`` against an acknowledged write came after the coverage and mutant runs below, and has
-been run only there and in ``tb/run_bench.sh``. In the resets run 35 writes were acknowledged before the fall (9
-of them with ``reg_req`` held past the release) and 23 were not. The
-directed and protocol tests were first run on an earlier state of the same RTL, which already had the new row
-choice, and passed there too, so none of them is waiting for RTL work.
+strict check of ``rst_n`` against an acknowledged write was added last. In the resets run 35 writes were
+acknowledged before the fall (9 of them with ``reg_req`` held past the release) and 23 were not. The whole
+sign-off of layout f14 (``runs/signoff_f14.rst``) ran every run with it, on the RTL and on both netlists, with the
+coverage and mutant checks below. The directed and protocol tests were first run on an earlier state of the same
+RTL, which already had the new row choice, and passed there too, so none of them is waiting for RTL work.
 
 Sign-off's coverage check reaches 98.9% of the lines (1,332 of 1,347) and 98.9% of the branches (604 of 611) over
-all runs, in a run of the function checks alone with the new protocol tests. What stays uncovered is a default case of the cache's word layout, a few decoder conditions and
-branches of the adder's underflow and overflow handling.
+all runs, in the whole sign-off of f14. What stays uncovered is a default case of the cache's word layout, a few
+decoder conditions and branches of the adder's underflow and overflow handling.
 
 The mutant check passes: all 30 mutants drawn over all modules and all 20 drawn in control logic are caught.
 Five mutants have survived a draw since the new runs were added, and each got a test aimed at it:

@@ -94,3 +94,6 @@ What could lower the count, and why it was not done:
 
 Even with both, the count would stay above 120,000, so the target of about 82,000 remains open in
 ``signoff/pending``. The sign-off's size check (at most 246,000 synthesized cells in the limits file) passes.
+
+Restitching the chains and other ideas were tried afterwards in runs f11 to f14 (:doc:`cell_reduction`), which
+brought the routed count to 139,936.

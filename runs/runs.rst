@@ -173,5 +173,43 @@ use placement-estimated wires, routed figures extracted parasitics. Area is stan
      - 147,168
      - 22,215, 67.5%
 
+   * - :doc:`cell_reduction` f11 (high-effort synthesis, no hold margin, chains after the tree)
+     - GDS and ECO
+     - +13.2 placed, +15.2 routed, +10.5 after the ECO
+     - 0
+     - +20.0 / +7.2
+     - not kept
+     - not kept
+     - 140,967
+     - 21,852, 66.9%
+   * - :doc:`cell_reduction` f12 (f11, SRAM clocks three buffers up)
+     - GDS and ECO; sign-off slack and clock-tree check failed
+     - +13.2 placed, +2.2 routed, +10.6 after the ECO
+     - 0
+     - +20.1 / +7.4
+     - 109,631 in the first pass, none short at the end
+     - 0
+     - 136,374
+     - 21,420, 66.2%
+   * - :doc:`cell_reduction` f13 (default synthesis, chains kept between their ends)
+     - GDS and ECO; clock-tree check failed
+     - +12.9 placed, +4.4 routed, +13.8 after the ECO
+     - 0
+     - +22.3 / +7.3
+     - 119,301 in the first pass, none short at the end
+     - 0
+     - 137,228
+     - 21,516, 66.3%
+   * - :doc:`cell_reduction` f14 (f13 without the SRAM clock change)
+     - GDS and ECO, whole sign-off
+     - +12.9 placed, +5.5 routed, +10.9 after the ECO
+     - 0
+     - +21.8 / +7.5
+     - 119,705 in the first pass, none short at the end
+     - 0
+     - 139,936
+     - 21,729, 66.7%
+
 The whole sign-off of f10 is recorded in :doc:`signoff_f10`, and its cell count, split by kind of cell against the
-planned 82,000, in :doc:`cell_count`.
+planned 82,000, in :doc:`cell_count`. The variants v1 to v7 that decided what went into f11 to f14 are in
+:doc:`cell_reduction`, and the whole sign-off of f14 in :doc:`signoff_f14`.
