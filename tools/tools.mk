@@ -16,6 +16,8 @@ export POST_DETAIL_ROUTE_TCL := $(abspath tools/route_repair.tcl)
 # Synthesis: script, netlist, reports, stages and hints for equivalence
 SYNTH_CMD = $(GATESYN) tools/synth.tcl
 SYNTH_VERSION_CMD = $(GATESYN) --version
+# Lines of the synthesis log that the build prints: the size and clock estimate, and the proof of the stages
+SYNTH_SUMMARY_LINES = FLOW-040\|PROOF-001
 
 # Equivalence of the last netlist against the RTL, in a real folder (eqcheck refuses a path through a link)
 # $(1) work folder, $(2) netlist, $(3) synthesis folder with its stages
