@@ -92,7 +92,7 @@ synth: $(SYNTH_DIR)/kalimba_lod.v
 $(SYNTH_DIR)/kalimba_lod.v: $(STAMPS)/synth
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(SYNTH_CMD) $(SYNTH_DIR) $(NUM_CORES) $(LANES) $(FUNC_SDC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
-	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
+	grep -h "$(SYNTH_SUMMARY_LINES)" $(SYNTH_DIR)/synth.log
 
 # Floorplan: outline, scan flops, SRAM rows, taps and power grid
 floorplan: $(RESULTS)/2_floorplan.odb
