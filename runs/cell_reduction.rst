@@ -12,7 +12,8 @@ than f10, and the target stays open.
 Runs
 ----
 
-v1 to v3 start from the placement of f10, v5 and v6 from that of f11, and the ECO variants from the routed f13.
+v1 to v3 start from the placement of f10, v5 and v6 from that of f11, v7 from that of f13, and the ECO variants
+from the routed f13.
 v4, f11, f13 and f14 are full flows from synthesis (f13 and f14 place exactly as f10, from the same netlist).
 Cells are counted after the ECO round, without taps, fill and the SRAMs. Slack is the flow's own reading on
 extracted parasitics. The clock-tree column is the project's check at SS, which fails above 60 ps at any pin of a
@@ -185,12 +186,13 @@ the path read::
 Taking the SRAM's buffer from a net three buffers up the leaf's branch saved 4,593 cells on f11 (f12) and 2,708
 on f13. Every SRAM path kept positive slack (on f12 at least +41 ps of setup into the SRAMs and +161 ps from their
 read data at SS, and +109 ps of hold from the read data at FF, since the read data comes 218 ps after the clock).
-But the SRAM buffers load branches of the tree high up, and after routing those branches read over the kit's 60 ps
-at SS in the project's check: 60.9 ps on f13, 65.6 ps with two buffers up (v7). The ECO round's clock edits size
-by the layout timer, which read these nets about 10 ps under the check. Aiming them at 45 ps instead of 50 moved
-the miss to another branch (61.2 ps), and also splitting every net over the aim made five pins miss (up to 69.3
-ps). A bounded attach point (the branch's buffer within 40 um of the SRAM) reached the same nets. With no clean
-tree in three tries, the change was dropped. A tree built with the SRAMs' early branches from the start, rather
+But the SRAM buffers load branches of the tree high up, and after routing the trees read over the kit's 60 ps at
+SS in the project's check: 60.9 ps at two leaf buffers behind a clock gate on f13, and 65.6 ps on an upper branch
+with two buffers up (v7), where f14, the same layout without the change, reads 55.9 ps. The ECO round's clock
+edits size by the layout timer, which read these nets about 10 ps under the check. Aiming them at 45 ps instead of
+50 moved the miss to an upper branch (61.2 ps), and also splitting every net over the aim made five pins miss (up
+to 69.3 ps). A bounded attach point (the branch's buffer within 40 um of the SRAM) reached the same nets. With no
+clean tree in four tries, the change was dropped. A tree built with the SRAMs' early branches from the start, rather
 than attached afterwards, was not tried.
 
 Layout f14
