@@ -6,6 +6,7 @@
 
 namespace eval scan {
     variable band 10.0
+    variable asynchronous_inputs {rst_n cfg_rst_n}
     variable leaf_fanout 24
     variable trunk_fanout 12
 }
@@ -63,6 +64,42 @@ proc scan::register_behind {iterm} {
             return $object
         }
         if {![regexp {^(BUF|INV|HB)} $master]} {
+            return {}
+        }
+        set net [[$object findITerm A] getNet]
+    }
+    return {}
+}
+
+# Whether a data pin is held by a tie cell, through buffers and inverters
+proc scan::is_tied {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        lassign [scan::driver $net] kind object
+        if {$kind ne "inst"} {
+            return 0
+        }
+        set master [[$object getMaster] getName]
+        if {[string match TIE* $master]} {
+            return 1
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            return 0
+        }
+        set net [[$object findITerm A] getNet]
+    }
+    return 0
+}
+
+# Input port behind a pin, through buffers and inverters
+proc scan::port_behind {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        lassign [scan::driver $net] kind object
+        if {$kind eq "port"} {
+            return $object
+        }
+        if {$kind ne "inst" || ![regexp {^(BUF|INV|HB)} [[$object getMaster] getName]]} {
             return {}
         }
         set net [[$object findITerm A] getNet]
@@ -128,6 +165,13 @@ foreach inst [$block getInsts] {
     set first_stage 0
     if {$source ne ""} {
         set first_stage [expr {[scan::clock_of [$source findITerm CLK]] ne $clock}]
+    } elseif {[scan::port_behind $data] in $scan::asynchronous_inputs} {
+        # A reset synchronizer's first stage takes the raw reset on its data pin
+        set first_stage 1
+    } elseif {[string match DFFASRHQN* $master] && [scan::is_tied $data]
+              && [scan::port_behind [$inst findITerm RESETN]] in $scan::asynchronous_inputs} {
+        # or, where it asserts at once, a constant on its data pin and the raw reset on its clear
+        set first_stage 1
     }
     lassign [scan::centre $inst] x y
     lappend elements [list [scan::serpentine_key $x $y] $inst $scan_input $clock $first_stage]
