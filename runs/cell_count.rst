@@ -96,4 +96,6 @@ Even with both, the count would stay above 120,000, so the target of about 82,00
 ``signoff/pending``. The sign-off's size check (at most 246,000 synthesized cells in the limits file) passes.
 
 Restitching the chains and other ideas were tried afterwards in runs f11 to f14 (:doc:`cell_reduction`), which
-brought the routed count to 139,936.
+brought the routed count to 139,936. The multiplexers turned out to come from the decoder's hold, which read the
+synchronized reset behind its timing exception. Clock gates in their place (:doc:`decoder_gating`) took 14,752 cells
+off the netlist but only 5,458 off the layout, and the tree over the new gates failed the clock-tree check.

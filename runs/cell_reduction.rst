@@ -7,7 +7,7 @@ hold buffers. The lane count is already at the bottom of its range, so these run
 after the synthesized netlist, without touching the frozen RTL. Each idea was judged by a full route and the ECO
 round, mostly from one placement, so that only the idea differs. Two were kept: no hold margin of the flow's own,
 and scan chains ordered again after the clock tree. Three were dropped. Layout f14 has 139,936 cells, 7,232 fewer
-than f10, and the target stays open.
+than f10, and the target stays open. A sixth try, clock gates in the decoder, is recorded in :doc:`decoder_gating`.
 
 Runs
 ----

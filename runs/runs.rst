@@ -209,7 +209,44 @@ use placement-estimated wires, routed figures extracted parasitics. Area is stan
      - 0
      - 139,936
      - 21,729, 66.7%
+   * - :doc:`decoder_gating` v8 (decoder gated, up to 7 registers a gate)
+     - routed, ECO round
+     - +12.1 placed, -61.7 routed, -97.3 after the ECO
+     - -36.1 routed
+     - +13.0 / +0.1 routed
+     - not kept
+     - not kept
+     - 137,677 routed
+     - 21,764 routed
+   * - :doc:`decoder_gating` v9 (up to 32 a gate)
+     - clock tree, stopped
+     - +14.6 placed
+     - 0
+     - --
+     - --
+     - --
+     - 106,164 placed
+     - --
+   * - :doc:`decoder_gating` v10 (up to 12 a gate)
+     - routed
+     - -116.1 placed, -24.1 routed
+     - -8.7 routed
+     - +4.9 / +0.1 routed
+     - not kept
+     - not kept
+     - 135,043 routed
+     - 21,500 routed
+   * - :doc:`decoder_gating` f15 (up to 16 a gate)
+     - GDS and ECO; clock-tree check and sign-off crossings failed
+     - +1.6 placed, +1.1 routed, -5.9 after the ECO
+     - -0.010 after the ECO
+     - +13.7 / +5.1
+     - 130,811 in the first pass, none short at the end
+     - 0
+     - 134,478
+     - 21,472, 66.2%
 
 The whole sign-off of f10 is recorded in :doc:`signoff_f10`, and its cell count, split by kind of cell against the
 planned 82,000, in :doc:`cell_count`. The variants v1 to v7 that decided what went into f11 to f14 are in
-:doc:`cell_reduction`, and the whole sign-off of f14 in :doc:`signoff_f14`.
+:doc:`cell_reduction`, and the whole sign-off of f14 in :doc:`signoff_f14`. The decoder's clock gates, tried in v8
+to v10 and f15 and dropped, are in :doc:`decoder_gating`.
