@@ -1,4 +1,4 @@
-Clock gates in the decoder (v8 to v10, f15, dropped)
+Clock gates in the decoder (v8 to v11, f15, dropped)
 ====================================================
 
 The synthesis of f14 put 15,156 register bits behind 2,244 clock gates, and left 9,888 bits with a multiplexer on
@@ -229,7 +229,12 @@ none of them happened to end a chain. ``flow/scan_stitch.tcl`` now knows all fiv
 (``u_rst_sync.meta``, ``u_cfg_rst_sync.meta``, ``u_regs.core_reset_sync.meta``, ``u_regs.request_sync.meta`` and
 ``u_regs.ack_sync.meta``).
 
-Of four layouts of the gated decoder, v8 and v10 missed timing after routing, v9 was stopped in its tree stage and
-f15 failed the clock-tree check, so the change was dropped, and f14 stays the sign-off layout. A tree that takes
+One more build, v11, repeated f15 with the stitch fixed and with the ECO round's clock edits allowed to size the
+gates too, from ICGx1 up to ICGx5. Its routed tree read 205.0 ps of worst clock slew before the edits (f14: 83.2 ps,
+f15: 123.4 ps), and 249.5 ps after them, since copies and repeaters behind the gates loaded them further, so it was
+stopped there.
+
+Of five layouts of the gated decoder, v8 and v10 missed timing after routing, v9 was stopped in its tree stage, f15
+failed the clock-tree check and v11 made it worse, so the change was dropped, and f14 stays the sign-off layout. A tree that takes
 the larger gates as roots of balanced subtrees of their own, with gate sizes that the layout may choose, was not
 tried. The target of about 82,000 placed cells stays open.

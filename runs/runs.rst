@@ -245,8 +245,17 @@ use placement-estimated wires, routed figures extracted parasitics. Area is stan
      - 0
      - 134,478
      - 21,472, 66.2%
+   * - :doc:`decoder_gating` v11 (f15, gates sized by the ECO round's clock edits)
+     - ECO round's clock edits, stopped
+     - +0.8 routed
+     - 0
+     - +10.2 / +0.1 routed
+     - not kept
+     - not kept
+     - 133,017 routed
+     - 21,214 routed
 
 The whole sign-off of f10 is recorded in :doc:`signoff_f10`, and its cell count, split by kind of cell against the
 planned 82,000, in :doc:`cell_count`. The variants v1 to v7 that decided what went into f11 to f14 are in
 :doc:`cell_reduction`, and the whole sign-off of f14 in :doc:`signoff_f14`. The decoder's clock gates, tried in v8
-to v10 and f15 and dropped, are in :doc:`decoder_gating`.
+to v11 and f15 and dropped, are in :doc:`decoder_gating`.
