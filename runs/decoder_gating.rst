@@ -231,10 +231,9 @@ none of them happened to end a chain. ``flow/scan_stitch.tcl`` now knows all fiv
 
 One more build, v11, repeated f15 with the stitch fixed and with the ECO round's clock edits allowed to size the
 gates too, from ICGx1 up to ICGx5. Its routed tree read 205.0 ps of worst clock slew before the edits (f14: 83.2 ps,
-f15: 123.4 ps), and 249.5 ps after them, since copies and repeaters behind the gates loaded them further, so it was
-stopped there.
+f15: 123.4 ps) and 249.5 ps after them, so it was stopped there. Why the edits made it worse was not traced.
 
 Of five layouts of the gated decoder, v8 and v10 missed timing after routing, v9 was stopped in its tree stage, f15
-failed the clock-tree check and v11 made it worse, so the change was dropped, and f14 stays the sign-off layout. A tree that takes
-the larger gates as roots of balanced subtrees of their own, with gate sizes that the layout may choose, was not
-tried. The target of about 82,000 placed cells stays open.
+failed the clock-tree check and v11 made the tree worse, so the change was dropped, and f14 stays the sign-off
+layout. A tree built with the larger gates as roots of balanced subtrees of their own was not tried. The target of
+about 82,000 placed cells stays open.
