@@ -209,6 +209,15 @@ use placement-estimated wires, routed figures extracted parasitics. Area is stan
      - 0
      - 139,936
      - 21,729, 66.7%
+   * - :doc:`signoff_f14` f14 rebuilt by ``make signoff`` from a clean clone of 43c3795
+     - GDS and ECO, whole sign-off, own checks
+     - as f14, DEFs identical
+     - 0
+     - as f14
+     - as f14
+     - 0
+     - 139,936
+     - 21,729, 66.7%
    * - :doc:`decoder_gating` v8 (decoder gated, up to 7 registers a gate)
      - routed, ECO round
      - +12.1 placed, -61.7 routed, -97.3 after the ECO

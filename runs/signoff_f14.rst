@@ -67,6 +67,21 @@ SS, port registers within 22.5 ps of their mean), the freeze register by registe
 50 floorplan and scan items, and the equivalence job (exit 0). CI ran on a clean clone of commit 88a68ad while the
 sign-off ran and passed in 16 minutes; its placed, routed and final reports equal those of f14.
 
+Rebuilt from a clean checkout
+-----------------------------
+
+``make signoff`` then ran once on a fresh clone of commit 43c3795, with an empty build folder and five threads for
+the flow. It rebuilt everything from the RTL: synthesis, the flow, the ECO round, the hand-off views, the picture,
+the floorplan check and the equivalence job. It then ran the whole sign-off and the own checks, and finished in 90
+minutes, 77 of them in the sign-off::
+
+    SIGNOFF PASS kalimba_lod: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The placed DEF and the ECO layout's DEF were identical to f14's, apart from their header lines. The report's figures
+equal those above (setup +16.872 ps, hold +7.147 ps, VSS drop 2.884%, 197.89 mW, 139,936 placed cells). The own
+checks all passed again. The lock check had nothing to compare in a clone kept apart from the locked limits, so it
+counts as not applicable there. It passes in the working copy and in CI.
+
 What is still open
 ------------------
 
