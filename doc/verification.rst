@@ -38,8 +38,11 @@ these checks run in every cycle of every run once the first reset has acted:
   for one of them later fails. From that edge until two edges after the release the four handshake outputs must
   be low. ``reg_ack`` must be low from the third ``cfg_clk`` edge after ``cfg_rst_n`` falls. With ``test_mode``
   high both act at once.
-* ``reg_ack`` never rises without a request or once ``rst_n`` has been low for three ``cfg_clk`` edges, never falls
-  while ``reg_req`` is still high, and ``reg_rdata`` holds while ``reg_ack`` is high.
+* ``reg_ack`` never rises without a request, never rises after ``rst_n`` falls and before its release (in test
+  mode too), never falls while ``reg_req`` is still high, and ``reg_rdata`` holds while ``reg_ack`` is high.
+* Every ``rst_n`` pulse is at least 16 ``clk`` periods long and every ``cfg_rst_n`` pulse at least 8 ``cfg_clk``
+  periods, the specified minimums, and shorter than one more period where the bench means the minimum. A shorter
+  pulse is a bench error and fails the run.
 * ``node_out_valid`` equals ``node_in_valid`` of two cycles before, and ``node_out_data`` its data while valid. Random
   pass-through traffic runs in the background of every run, through both resets.
 * The L1 model fails a request for a line that holds no compressed block or an odd line, and an id that is reused
@@ -89,11 +92,17 @@ Each run is one set of plusargs. ``+period_ns`` sets the clk period (0.709 ns by
        covers the whole four-phase transfer, and in every third cycle from 8 to 44 of a write whose requester
        holds ``reg_req`` for 12 cfg_clk cycles after ``reg_ack`` rises, past the release. A write acknowledged
        before ``rst_n`` fell must read back 0, one not yet acknowledged must read back its value, and ``reg_ack``
-       must stay high while ``reg_req`` is held. The run fails unless both kinds occur, the first also with
-       ``reg_req`` held. Then ``cfg_rst_n`` in each of the first 45 cycles, and both in every fourth, each followed
+       must stay high while ``reg_req`` is held. An acknowledge that rises after the fall and before the release
+       fails. The run fails unless both kinds occur, the first also with ``reg_req`` held. Then 47 more writes,
+       each started at one phase of ``clk`` against ``cfg_clk`` so that its undisturbed acknowledge comes back at a
+       known time, with ``rst_n`` falling in steps of a third of a ``clk`` cycle from three ``cfg_clk`` and three
+       ``clk`` periods before that acknowledge to just after it. These falls meet the access while the ``clk``
+       side performs it and while its acknowledge crosses back. Each such write must be acknowledged exactly
+       once, after the release, and read back its value, and the next access must work. The run fails unless at
+       least eight falls land within three ``cfg_clk`` periods before the acknowledge. Then ``cfg_rst_n`` in each of the first 45 cycles, and both in every fourth, each followed
        by an access in the first cfg_clk cycle after the release. Then, with ``test_mode`` high, where the
        synchronizers are bypassed, ``rst_n`` in each of cycles 4 to 25 of a ``LOD_BIAS`` write, while its
-       acknowledge is on its way back (``reg_ack`` must then never rise while ``rst_n`` is low), and both resets.
+       acknowledge is on its way back, and both resets.
        Ends with the first 200 commands of the random scenario.
    * - ``+test=regs``
      - Reset values, writable bits, read-only and unmapped addresses. Then the random and depths scenarios with
@@ -225,11 +234,15 @@ What has been run
 
 The runs were last made on the RTL of the working tree, with the row choice of the base microtriangle, ``rst_n`` and
 ``cfg_rst_n`` synchronized on assertion and the token invalidation in place. Every run passes in Verilator, in
-``tb/run_bench.sh`` and in sign-off's bench check. The twelve runs simulate about 185,400 ``clk`` cycles. In
-sign-off's bench check they took 17.8 s of simulation in all, within its 40 s, the longest being the resets run
-(33,750 cycles, 3.6 s), the registers run (29,500 cycles, 3.0 s) and the protocol run (33,700 cycles, 3.0 s). The
-strict check of ``rst_n`` against an acknowledged write was added last. In the resets run 35 writes were
-acknowledged before the fall (9 of them with ``reg_req`` held past the release) and 23 were not. The whole
+``tb/run_bench.sh`` and in sign-off's bench check. The twelve runs simulate about 192,400 ``clk`` cycles. In
+``tb/run_bench.sh`` they took 17.9 s of simulation in all, within the 40 s of sign-off's bench check, the longest
+being the resets run (40,300 cycles, 3.7 s), the protocol run (33,700 cycles, 3.2 s) and the registers run (29,500
+cycles, 2.7 s). In the resets run 35 writes were acknowledged before the fall (9 of them with ``reg_req`` held past
+the release) and 23 were not. Of the 47 falls of the sub-cycle sweep, 37 landed within three ``cfg_clk`` periods
+before the undisturbed acknowledge, 9 earlier and 1 after it. The sweep and the strict rule that ``reg_ack`` never
+rises between a fall of ``rst_n`` and its release were added last. The whole sign-off of f14 ran the bench before
+them, and sign-off's bench, coverage, mutant and gatesim checks then ran again with them on f14's RTL and
+netlists and passed (14.1 s of RTL simulation, 98.9% of lines and branches, every mutant caught). The whole
 sign-off of layout f14 (``runs/signoff_f14.rst``) ran every run with it, on the RTL and on both netlists, with the
 coverage and mutant checks below. The directed and protocol tests were first run on an earlier state of the same
 RTL, which already had the new row choice, and passed there too, so none of them is waiting for RTL work.
@@ -286,6 +299,19 @@ acknowledge, so that an acknowledged write is performed again after the release 
 failed in 8 of its held writes (``rst_n 20 cycles into a LOD_BIAS write of 7 (acknowledged before the fall):
 reads 00000007, expected 00000000``).
 
+Before the sweep, the bench accepted an acknowledge up to the third ``cfg_clk`` edge after ``rst_n`` fell, as
+the trace of an access performed just before the ``clk`` domain entered reset, although the interface allows
+``reg_ack`` to rise only after the release. No run ever showed one. A trace of the register port showed why: the
+``cfg_clk`` side clears its acknowledge synchronizer as soon as ``rst_n`` falls, so an access performed in the
+cycles before the domain enters reset is never acknowledged, is cleared by the reset and is performed again after
+the release. The bench now holds to the interface's rule. On a copy of the RTL whose acknowledge synchronizer is
+reset by ``cfg_rst_n`` alone, the resets run failed at once (``reg_ack rose at 12269075 ps, 6780 ps after rst_n
+fell and before its release``, then ``rst_n 9 cycles into a LOD_BIAS write of 3 (not acknowledged): reads
+00000000, expected 00000003``). On a copy that ignores ``rst_n`` there only in test mode, it failed in the test-mode
+phase alone. The new check of the reset lengths found one pulse of the bench itself 266 ps short of 16 cycles, in
+the test-mode phase, where ``rst_n`` fell between two edges and was released 16 edges later. It now counts the
+length from the fall.
+
 The two mutants that survived the earlier runs (an edge-table lookup of ``0xFFFFF`` and the comparison of +0 with
 -0) are now covered by the ``bench_cases`` file. The sign-off's gatesim check ran every run, the new protocol tests
 included, on the synthesized and the final netlist of f10 and passed. The protocol run, which holds the new tests, also
@@ -306,10 +332,6 @@ Known gaps
   test 2 software never writes ``INVALIDATE`` after the base change, and in test 9 hit Y is accepted between
   ``reg_req`` and ``reg_ack``, where the interface allows either table. The slot test relies on the plan's 32
   slots, which the interface does not state.
-* The interface says that ``reg_ack`` rises only after the release of ``rst_n``. Since ``rst_n`` is now
-  synchronized on assertion, an acknowledge already on its way can still arrive just after the fall. The bench
-  allows that up to the third ``cfg_clk`` edge after the fall, and holds to the rule exactly in test mode. Such
-  an access was performed before the reset, so a write acknowledged there must read back 0. No run has seen one.
 * The bench cannot tell whether the domain entered reset at the second or the third edge. It judges transfers as
   accepted up to the third and requires the handshake outputs low only from there.
 * The footprint reads its six-entry depth and row choices, and the pre-decoder its three contexts, with indexes

@@ -56,6 +56,10 @@ module kalimba_lod_tb;
   localparam int StreamNode = 3;
   localparam int StreamConfig = 4;
 
+  // Minimum reset lengths, in cycles of their own clock
+  localparam int RstMinCycles = 16;
+  localparam int CfgRstMinCycles = 8;
+
   // Ports
   logic         clk = 1'b0;
   logic         cfg_clk = 1'b0;
@@ -613,6 +617,7 @@ module kalimba_lod_tb;
   realtime      last_clk_rise = 0;
   realtime      last_cfg_rise = 0;
   realtime      rst_fall_time = 0;
+  realtime      rst_release_time = 0;
   bit           rst_entry_pending = 1'b0;
   int           rst_entry_edges = 0;
   bit           rst_entered = 1'b0;
@@ -623,7 +628,6 @@ module kalimba_lod_tb;
   bit           cfg_entry_pending = 1'b0;
   int           cfg_entry_edges = 0;
   bit           cfg_entered = 1'b0;
-  int           cfg_rst_low_edges = 0;
 
   function automatic bit next_ready(int channel);
     int mode;
@@ -916,10 +920,10 @@ module kalimba_lod_tb;
   always @(hit_ready or isect_valid or l1_req_valid or l1_rsp_ready or isect_data or l1_req_addr or l1_req_id or
            node_out_valid) begin : clk_output_timing
     if (checks_on && !test_mode && !finishing && $realtime - last_clk_rise > 0.001) begin
-      fail($sformatf({"a clk-domain output moved %0d ps after the rising edge (hit_ready %b isect_valid %b ",
-                      "l1_req_valid %b l1_rsp_ready %b, rst_n %b)"},
-                     longint'(($realtime - last_clk_rise) * 1000.0), hit_ready, isect_valid, l1_req_valid,
-                     l1_rsp_ready, rst_n));
+      fail({$sformatf("a clk-domain output moved %0d ps after the rising edge",
+                      longint'(($realtime - last_clk_rise) * 1000.0)),
+            $sformatf(" (hit_ready %b isect_valid %b l1_req_valid %b l1_rsp_ready %b, rst_n %b)", hit_ready,
+                      isect_valid, l1_req_valid, l1_rsp_ready, rst_n)});
     end
   end
 
@@ -1051,12 +1055,16 @@ module kalimba_lod_tb;
   bit          cfg_prev_ack = 1'b0;
   bit          cfg_prev_req = 1'b0;
   bit          cfg_reset_seen = 1'b0;
-  logic        cfg_edge_rst_n = 1'b1;
   longint      reg_accesses = 0;
+  int          reg_ack_rises = 0;
+  realtime     reg_ack_rise_time = -1;
+
+  always @(posedge reg_ack) begin
+    reg_ack_rises++;
+    reg_ack_rise_time = $realtime;
+  end
 
   always @(posedge cfg_clk) begin : cfg_driver
-    cfg_edge_rst_n = rst_n;
-    cfg_rst_low_edges = rst_n ? 0 : cfg_rst_low_edges + 1;
     if (cfg_entry_pending && cfg_fall_time < $realtime) begin
       cfg_entry_edges++;
       if (cfg_entry_edges == 3) begin
@@ -1135,9 +1143,12 @@ module kalimba_lod_tb;
         if (reg_ack && !cfg_prev_ack && !cfg_prev_req && cfg_rst_n && !cfg_entry_pending) begin
           fail("reg_ack rose without a request");
         end
-        if (reg_ack && !cfg_prev_ack && cfg_rst_low_edges >= 3) fail("reg_ack rose while rst_n is low");
-        if (reg_ack && !cfg_prev_ack && !cfg_edge_rst_n && test_mode) begin
-          fail("reg_ack rose while rst_n is low in test mode");
+        // Only after the rst_n release, in test mode too. A rise at the instant of the fall counts as before it.
+        if (reg_ack && !cfg_prev_ack && time_ps(reg_ack_rise_time) > time_ps(rst_fall_time) &&
+            (!rst_n || reg_ack_rise_time <= rst_release_time)) begin
+          fail($sformatf("reg_ack rose at %0d ps, %0d ps after rst_n fell and before its release (test_mode %b)",
+                         time_ps(reg_ack_rise_time), time_ps(reg_ack_rise_time) - time_ps(rst_fall_time),
+                         test_mode));
         end
         if (!reg_ack && cfg_prev_ack && cfg_prev_req && cfg_rst_n && !cfg_reset_seen) begin
           fail("reg_ack fell while reg_req was still high");
@@ -1276,14 +1287,26 @@ module kalimba_lod_tb;
     rst_entered = 1'b0;
     rst_release_cycle = cycle;
     rst_releasing = 1'b1;
+    rst_release_time = $realtime;
+    if (time_ps(rst_release_time) - time_ps(rst_fall_time) < longint'(RstMinCycles) * clk_period_ps) begin
+      fail($sformatf("bench error: rst_n low for %0d ps, less than %0d clk cycles",
+                     time_ps(rst_release_time) - time_ps(rst_fall_time), RstMinCycles));
+    end
   endtask
 
-  // rst_n low for the given number of cycles, falling and rising at random points between two clk edges
+  // rst_n low for at least the given number of clk periods and less than one more, falling and rising at random
+  // points between two clk edges. The fall also keeps clear of cfg_clk edges, where the order of rst_n and a
+  // rising reg_ack would be the simulator's choice.
   task automatic rst_pulse(input int length);
+    int release_delay;
     if (!test_mode) #(random_range(StreamProgram, 0, clk_period_ps - 200) * 1ps);
+    while (near_clock_edge()) #(20ps);
     rst_assert();
     steps(length);
-    if (!test_mode) #(random_range(StreamProgram, 0, clk_period_ps - 200) * 1ps);
+    release_delay = test_mode ? 0 : random_range(StreamProgram, 0, clk_period_ps - 200);
+    // A release point earlier in its cycle than the fall point moves one cycle on
+    if (time_ps($realtime) + release_delay - time_ps(rst_fall_time) < longint'(length) * clk_period_ps) step();
+    #(release_delay * 1ps);
     rst_release();
   endtask
 
@@ -1318,6 +1341,10 @@ module kalimba_lod_tb;
     cfg_rst_n = 1'b1;
     cfg_entry_pending = 1'b0;
     cfg_entered = 1'b0;
+    if (time_ps($realtime) - time_ps(cfg_fall_time) < longint'(CfgRstMinCycles) * cfg_period_ps) begin
+      fail($sformatf("bench error: cfg_rst_n low for %0d ps, less than %0d cfg_clk cycles",
+                     time_ps($realtime) - time_ps(cfg_fall_time), CfgRstMinCycles));
+    end
   endtask
 
   task automatic wait_hits_accepted();
@@ -1601,6 +1628,8 @@ module kalimba_lod_tb;
     #(10ps);
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
+    rst_fall_time = $realtime;
+    cfg_fall_time = $realtime;
     reset_event_cycle = cycle;
     // Outputs are judged only once the reset has acted on them, three edges after the fall
     @(posedge clk);
@@ -2657,10 +2686,9 @@ module kalimba_lod_tb;
   // A LOD_BIAS write cut by rst_n at the given clk cycle after reg_req rises, with reg_req held for the given
   // number of cfg_clk cycles after reg_ack rises. A write acknowledged before rst_n falls is complete, so it is
   // lost with the other settings and never performed again, and reg_ack stays high until reg_req falls. A write
-  // not yet acknowledged is performed after the release.
+  // not yet acknowledged is performed after the release, and acknowledged only then.
   int rst_write_acknowledged = 0;
   int rst_write_held = 0;
-  int rst_write_on_way = 0;
   int rst_write_pending = 0;
 
   task automatic rst_during_write(input int offset, input logic [3:0] value, input int hold);
@@ -2668,7 +2696,6 @@ module kalimba_lod_tb;
     logic [31:0] expected;
     bit aborted;
     bit before_fall;
-    bit on_way;
     string kind;
     realtime release_time;
     reg_lock();
@@ -2688,20 +2715,18 @@ module kalimba_lod_tb;
     reg_unlock();
     if (aborted) fail("write cut short by rst_n alone");
 
-    // An acknowledge up to three cfg_clk edges after the fall comes from an access performed just before the
-    // clk domain entered reset, so the reset undoes it as well. In test mode the reset acts at once.
     before_fall = reg_job_ack_time >= 0 && reg_job_ack_time < rst_fall_time;
-    on_way = !before_fall && reg_job_ack_time >= 0 &&
-             reg_job_ack_time <= rst_fall_time + (test_mode ? 0.0 : 3.0 * cfg_period_ps / 1000.0);
-    expected = before_fall || on_way ? 32'h0 : {28'd0, value};
-    kind = "not acknowledged";
-    if (before_fall) kind = "acknowledged before the fall";
-    if (on_way) kind = "acknowledged while the reset entered";
+    expected = before_fall ? 32'h0 : {28'd0, value};
+    kind = before_fall ? "acknowledged before the fall" : "not acknowledged";
     if (before_fall) rst_write_acknowledged++;
+    else rst_write_pending++;
     if (before_fall && reg_job_req_fall_time > release_time) rst_write_held++;
-    if (on_way) rst_write_on_way++;
-    if (!before_fall && !on_way) rst_write_pending++;
 
+    if (reg_job_ack_time >= rst_fall_time && reg_job_ack_time <= release_time) begin
+      fail({$sformatf("rst_n %0d cycles into a LOD_BIAS write: reg_ack rose at %0d ps, %0d ps after rst_n fell",
+                      offset, time_ps(reg_job_ack_time), time_ps(reg_job_ack_time) - time_ps(rst_fall_time)),
+            $sformatf(" and %0d ps before its release", time_ps(release_time) - time_ps(reg_job_ack_time))});
+    end
     if (reg_job_ack_dropped) begin
       fail($sformatf("rst_n %0d cycles into a LOD_BIAS write: reg_ack fell while reg_req was held high", offset));
     end
@@ -2709,6 +2734,118 @@ module kalimba_lod_tb;
     if (rdata !== expected) begin
       fail($sformatf("rst_n %0d cycles into a LOD_BIAS write of %h (%s): reads %h, expected %h", offset, value,
                      kind, rdata, expected));
+    end
+    bias_now = signed_bias(rdata[3:0]);
+  endtask
+
+  // The same write with rst_n falling at sub-cycle steps before its acknowledge. Each write starts at a cfg_clk
+  // edge at one phase of clk, so an undisturbed acknowledge comes back at one time after that edge. Falls within
+  // three cfg_clk periods before that time meet the access while the clk side performs it or while its acknowledge
+  // crosses back. The access must then be performed after the release and acknowledged once, after the release.
+  longint ack_sweep_reference_ps = -1;
+  int ack_sweep_after_ack = 0;
+  int ack_sweep_close = 0;
+  int ack_sweep_early = 0;
+
+  function automatic longint time_ps(realtime value);
+    return longint'(value * 1000.0);
+  endfunction
+
+  // Returns just after the cfg_clk edge ahead of one that lies phase_ps to phase_ps + drift after a clk edge
+  task automatic wait_cfg_phase(input int phase_ps);
+    int drift;
+    int next_phase;
+    drift = cfg_period_ps % clk_period_ps;
+    if (drift > clk_period_ps - drift) drift = clk_period_ps - drift;
+    for (int edge_count = 0; edge_count < 4 * clk_period_ps; edge_count++) begin
+      @(posedge cfg_clk);
+      #(1ps);
+      next_phase = int'((time_ps(last_cfg_rise) - time_ps(last_clk_rise) + cfg_period_ps) % clk_period_ps);
+      if (drift == 0 || (next_phase >= phase_ps && next_phase < phase_ps + drift)) return;
+    end
+    fail("no cfg_clk edge at the wanted phase of clk");
+  endtask
+
+  function automatic bit near_clock_edge();
+    longint clk_phase;
+    longint cfg_phase;
+    clk_phase = time_ps($realtime) - time_ps(last_clk_rise);
+    cfg_phase = time_ps($realtime) - time_ps(last_cfg_rise);
+    return clk_phase < 30 || clk_phase > clk_period_ps - 30 || cfg_phase < 30 || cfg_phase > cfg_period_ps - 30;
+  endfunction
+
+  // A negative fall_ps gives the undisturbed reference
+  task automatic rst_before_ack(input longint fall_ps, input logic [3:0] value, input int hold);
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    bit aborted;
+    int rises;
+    longint start_ps;
+    longint ack_ps;
+    longint fall_at_ps;
+    longint release_ps;
+    string kind;
+    fall_at_ps = -1;
+    release_ps = -1;
+    reg_lock();
+    wait_cfg_phase(clk_period_ps / 2);
+    reg_hold_cycles = hold;
+    rises = reg_ack_rises;
+    fork
+      reg_access_raw(1'b1, 4'h1, {28'd0, value}, rdata, aborted);
+      begin
+        wait (reg_state == 1);
+        start_ps = time_ps(last_cfg_rise);
+        if (fall_ps >= 0) begin
+          if (start_ps + fall_ps <= time_ps($realtime)) fail("bench error: rst_n fall wanted in the past");
+          else #((start_ps + fall_ps - time_ps($realtime)) * 1ps);
+          // Kept clear of both clocks' edges, where the order of rst_n and the edge is the simulator's choice
+          while (near_clock_edge()) #(20ps);
+          rst_assert();
+          steps(17);
+          rst_release();
+          release_ps = time_ps($realtime) - start_ps;
+        end
+      end
+    join
+    reg_hold_cycles = 0;
+    reg_unlock();
+    if (aborted) fail("write cut short by rst_n alone");
+    ack_ps = time_ps(reg_job_ack_time) - start_ps;
+
+    expected = {28'd0, value};
+    if (fall_ps < 0) begin
+      ack_sweep_reference_ps = ack_ps;
+      kind = "no reset";
+    end else begin
+      fall_at_ps = time_ps(rst_fall_time) - start_ps;
+      if (ack_ps < fall_at_ps) begin
+        ack_sweep_after_ack++;
+        expected = 32'h0;
+        kind = "acknowledged before the fall";
+      end else begin
+        if (fall_at_ps >= ack_sweep_reference_ps - 3 * cfg_period_ps) ack_sweep_close++;
+        else ack_sweep_early++;
+        kind = "not acknowledged";
+        if (ack_ps <= release_ps) begin
+          fail($sformatf("rst_n %0d ps after reg_req rose: reg_ack rose at %0d ps, before the release at %0d ps",
+                         fall_at_ps, ack_ps, release_ps));
+        end
+      end
+    end
+    if (reg_ack_rises - rises != 1) begin
+      fail($sformatf("LOD_BIAS write with rst_n falling %0d ps after reg_req rose (%s): reg_ack rose %0d times",
+                     fall_at_ps, kind, reg_ack_rises - rises));
+    end
+    if (reg_job_ack_dropped) begin
+      fail($sformatf("rst_n %0d ps after reg_req rose: reg_ack fell while reg_req was held high", fall_at_ps));
+    end
+
+    // The next access, in the first cfg_clk cycle after the handshake
+    reg_read(4'h1, rdata);
+    if (rdata !== expected) begin
+      fail($sformatf("rst_n %0d ps after reg_req rose, into a LOD_BIAS write of %h (%s): reads %h, expected %h",
+                     fall_at_ps, value, kind, rdata, expected));
     end
     bias_now = signed_bias(rdata[3:0]);
   endtask
@@ -2783,7 +2920,7 @@ module kalimba_lod_tb;
     while (first_hit < cmd_count && cmd_mem[first_hit][271:264] != 8'h00) first_hit++;
     push_loose(first_hit);
     push_loose(first_hit + 1);
-    steps(4);
+    while (time_ps($realtime) - time_ps(rst_fall_time) < longint'(RstMinCycles) * clk_period_ps) step();
     fork
       begin
         rst_release();
@@ -2913,10 +3050,21 @@ module kalimba_lod_tb;
     for (int offset = 8; offset < 45; offset += 3) rst_during_write(offset, 4'(1 + offset % 7), 12);
     $display("INFO rst_n across a write: %0d acknowledged before the fall (%0d with reg_req high past the release),",
              rst_write_acknowledged, rst_write_held);
-    $display("INFO %0d acknowledged while the reset entered, %0d not acknowledged", rst_write_on_way,
-             rst_write_pending);
+    $display("INFO %0d not acknowledged before the fall", rst_write_pending);
     if (rst_write_held == 0 || rst_write_acknowledged == rst_write_held || rst_write_pending == 0) begin
       fail("the rst_n sweep lacks an acknowledged write with reg_req high or low, or one not yet acknowledged");
+    end
+    // Sub-cycle steps up to the acknowledge
+    rst_before_ack(-1, 4'h5, 0);
+    for (int point = 0; point < 47; point++) begin
+      rst_before_ack(ack_sweep_reference_ps - 3 * cfg_period_ps - 3 * clk_period_ps + point * (clk_period_ps / 3),
+                     4'(1 + point % 7), point % 2 == 0 ? 0 : 3);
+    end
+    $display("INFO rst_n at sub-cycle steps before an acknowledge due %0d ps after reg_req: %0d falls after it,",
+             ack_sweep_reference_ps, ack_sweep_after_ack);
+    $display("INFO %0d within three cfg_clk periods before it, %0d earlier", ack_sweep_close, ack_sweep_early);
+    if (ack_sweep_close < 8 || ack_sweep_after_ack == 0 || ack_sweep_early == 0) begin
+      fail("the sub-cycle rst_n sweep missed the three cfg_clk periods before the acknowledge");
     end
     for (int offset = 0; offset < 45; offset++) begin
       cfg_rst_during_write(offset, 4'(9 + offset % 6), 4'(offset % 3), 1'b0);
@@ -2945,7 +3093,8 @@ module kalimba_lod_tb;
     steps(4);
     test_mode = 1'b0;
     bypass_reset = 1'b0;
-    steps(12);
+    // The fall came at the end of the register access, between clk edges, so the length counts from it
+    while (time_ps($realtime) - time_ps(rst_fall_time) < longint'(RstMinCycles) * clk_period_ps) step();
     rst_release();
 
     $display("INFO cycle %0d phase: random scenario after the resets", cycle);
