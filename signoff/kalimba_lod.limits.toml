@@ -93,3 +93,9 @@ max = 18
 figure = "bench_node_latency_cycles"
 min = 2
 max = 2
+
+# Outline fixed at RTL freeze: 306.72 x 193.32 um die, from 62% starting utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min = 59294
+max = 59296
