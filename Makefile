@@ -138,15 +138,15 @@ ECO_EDITS ?= flow/eco_clock_slew.tcl
 export KL_ECO_SETUP_MARGIN ?= 10
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/kalimba_lod/eco
 $(STAMPS)/eco: $(STAMPS)/final FORCE
-	@$(STAMP) $@ $(STAMPS)/final flow/eco.tcl $(ECO_EDITS) ECO_EDITS=$(ECO_EDITS) KL_ECO_SETUP_MARGIN=$(KL_ECO_SETUP_MARGIN)
+	@$(STAMP) $@ $(STAMPS)/final flow/eco.tcl flow/port_slack.tcl $(ECO_EDITS) ECO_EDITS=$(ECO_EDITS) \
+	  KL_ECO_SETUP_MARGIN=$(KL_ECO_SETUP_MARGIN) KL_EXTRACT_ARGS='$(KL_EXTRACT_ARGS)'
 
 eco: $(BUILD)/eco.gds
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco | $(RESULTS)/6_final.odb
 	rm -rf $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco KL_ECO_RESULTS=$(ECO_RESULTS) \
 	  KL_ECO_EDITS=$(if $(ECO_EDITS),$(abspath $(ECO_EDITS))) > $(BUILD)/eco.log 2>&1
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 $(BUILD)/eco.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds

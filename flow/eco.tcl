@@ -51,9 +51,25 @@ if {[info exists ::env(KL_ECO_EDITS)] && $::env(KL_ECO_EDITS) ne ""} {
     detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
 }
 
+# Port budgets against the edited tree
+# The constraints saved with the database name the reference register that the clock tree step picked on
+# estimated wires. The edits above move clock arrivals, so the reference is picked again here, on the
+# extracted wires of the final tree, before any repair reads a port path.
+extract_parasitics {*}$::env(KL_EXTRACT_ARGS) -ext_model_file $::env(RCX_RULES)
+set ::clock_tree_built 1
+source $::env(KL_SDC_FILE)
+foreach clock {clk cfg_clk} {
+    set reference [lindex [at_mean_arrival $clock] end]
+    puts "eco: $clock port budgets from [get_full_name $reference]"
+}
+
 # Timing and limits on extracted parasitics, as after the flow's detailed route, with the ECO's setup margin
 set ::env(KL_SETUP_MARGIN) $::env(KL_ECO_SETUP_MARGIN)
 source $::env(POST_DETAIL_ROUTE_TCL)
+
+# Port slack as the round leaves it
+source $::env(FLOW_DIR)/port_slack.tcl
+puts [join [port_slack_lines eco {slow fast}] "\n"]
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -61,3 +77,4 @@ check_placement -verbose
 
 file mkdir $::env(KL_ECO_RESULTS)
 orfs_write_db $::env(KL_ECO_RESULTS)/6_1_fill.odb
+write_sdc $::env(KL_ECO_RESULTS)/6_1_fill.sdc

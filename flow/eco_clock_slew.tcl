@@ -19,7 +19,7 @@ set ::next_size {
     BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 }
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_parasitics {*}$::env(KL_EXTRACT_ARGS) -ext_model_file $::env(RCX_RULES)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]

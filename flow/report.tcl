@@ -13,7 +13,7 @@ foreach net [$block getNets] {
 }
 if {$routed} {
     set_propagated_clock [all_clocks]
-    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+    extract_parasitics {*}$::env(KL_EXTRACT_ARGS) -ext_model_file $::env(RCX_RULES)
 } else {
     estimate_parasitics -placement
 }
