@@ -266,8 +266,36 @@ need a band of horizontal tracks, and its stages need flop sites, across the who
 Size
 ----
 
-``LANES`` was planned at 16, and 6 to 20 is accepted. The plan estimated about 89,000 cells at 16 lanes with about
-30,000 flops. Synthesis counted more, and showed that a lane costs only about 440 cells:
+``LANES`` was planned at 16, and 6 to 20 is accepted. Before any synthesis the plan estimated about 89,000 cells at
+16 lanes and expected about 12 lanes to come nearest the requirements' 82,000 placed cells. That count was an
+estimate, and synthesis showed that the lanes hardly move it. We set ``LANES`` to 6, the setting nearest 82,000, and
+the planned size is now the one measured there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size at 6 lanes
+     - Cells
+     - Run
+   * - synthesized, SRAMs aside
+     - 107,630, of them 28,739 registers
+     - synthesis of run f14 (commit 88a68ad)
+   * - placed after routing and the ECO round, without taps, fill, decaps and SRAMs
+     - 139,936
+     - f14
+
+The synthesized count sits just under the sign-off's capacity on this machine, about 110,000 synthesized cells in
+one level on ASAP7. Every later change must stay under it, since the design has no partition to move cells into.
+
+The cells go mostly to storage. Of the 107,630 synthesized cells, 28,739 are flops, 21,916 inverters (most of them
+behind the flops, whose kit cells have only an inverted output), 2,278 clock gates, 280 buffers, 132 tie cells and
+54,285 other logic. Layout adds the clock trees, timing repair, hold buffers and a buffer at each port
+(:doc:`../runs/cell_count` splits both counts). By unit, the decoder's four contexts, scheduler and pre-decoder, the
+tags and the front end's flops set the count, not the lanes.
+
+A lane costs about 940 cells: ``kl_lane`` synthesized on its own, with the project's libraries and clock, has 942
+cells and 210 registers. In the whole netlist the count does not follow the lanes steadily, because the scheduler's
+per-lane logic and synthesis's choices change with the lane count:
 
 .. list-table::
    :header-rows: 1
@@ -287,17 +315,29 @@ Size
      - about 102,000
      - --
      - --
-   * - frozen RTL
+   * - frozen RTL, at the freeze
      - 6
      - 108,164
      - 28,739
      - 16,806
+   * - frozen RTL, f14's synthesis
+     - 6
+     - 107,630
+     - 28,739
+     - 16,424
+   * - frozen RTL
+     - 7
+     - 109,583
+     - 28,993
+     - 16,651
+   * - frozen RTL
+     - 8
+     - 107,945
+     - 28,946
+     - 16,507
 
-The count is set by the decoder's contexts and scheduler, the tags and the front end's flops rather than by the
-lanes, so no value of ``LANES`` reaches 82,000 placed cells. We set it to 6, the nearest, which also keeps the
-design just inside the sign-off's capacity of about 110,000 synthesized cells. At 6 lanes the decoder finishes 26.7
-microvertices a cycle on misses, 4.45 a lane against the 4 required. Layout adds about 30% (clock tree, timing
-repair and hold buffers), so the routed design has about 140,000 cells (139,936 in run f14).
+The 7- and 8-lane netlists come from the same synthesis script as f14's (:doc:`../runs/lane_cost`). At 6
+lanes the decoder finishes 26.7 microvertices a cycle on misses, 4.45 a lane against the 4 required.
 
 Floorplan
 ---------

@@ -5,7 +5,7 @@ The requirements plan about 82,000 placed cells, and the plan's size estimate ca
 With ``LANES`` at 6, the bottom of the accepted range, run f10 synthesizes to 107,630 standard cells (107,646 in
 the synthesis report, which counts the SRAMs) and places 147,168 after routing and the ECO round, not counting
 taps, fill, decaps and the 16 SRAMs. The miss is too large for the lane count to close, since a lane costs about
-1,700 cells. This record splits both figures by kind of cell, to show where the count comes from. It was read from
+940 cells (:doc:`lane_cost`). This record splits both figures by kind of cell, to show where the count comes from. It was read from
 f10's synthesis report and from its ECO layout's DEF (commit 4040eea), with instance names telling repair, hold
 and clock tree cells apart. Nothing was rebuilt for it.
 

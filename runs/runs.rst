@@ -263,6 +263,15 @@ use placement-estimated wires, routed figures extracted parasitics. Area is stan
      - not kept
      - 133,017 routed
      - 21,214 routed
+   * - :doc:`lane_cost` l7, l8 (frozen RTL at 7 and 8 lanes)
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 109,583 and 107,945
+     - 16,651 and 16,507
 
 The whole sign-off of f10 is recorded in :doc:`signoff_f10`, and its cell count, split by kind of cell against the
 planned 82,000, in :doc:`cell_count`. The variants v1 to v7 that decided what went into f11 to f14 are in
