@@ -214,6 +214,29 @@ The workload prints these lines, which sign-off reads. The bounds are the specif
    * - ``FIGURE workload_start_ns``, ``FIGURE workload_end_ns``
      - Start of the back-to-back cached stream and end of the miss scenario, the window of steady traffic for power.
 
+Counts
+------
+
+The stalls and pass-through runs end with the counts below, for the run record. They are counted at the ports,
+apart from the scoreboard's tag states. Every run fails unless as many rows were received as expected, with none
+lost or duplicated, and unless every pass-through beat took exactly two cycles, with none lost or repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - How it is counted
+   * - ``STALLS rows_expected N rows_received N rows_lost N rows_duplicated N``
+     - Rows expected are the accepted hits, less those dropped by ``rst_n``. Rows received are the beats taken on
+       the intersection link. A row is lost when no beat with its tag was taken, and a beat is duplicated when a
+       beat with its tag was already taken.
+   * - ``STALLS cycles N isect_ready_low N (P%) l1_req_ready_low N (P%)``
+     - ``clk`` cycles from the stalls run's first command to its last row, and how many of them had each ready low.
+   * - ``PASSTHROUGH beats N latency_min N latency_max N``
+     - Each beat at ``node_out`` is matched with the oldest waiting ``node_in`` beat of the same data, and its
+       latency is the number of cycles between them. Input beats that it passes over, or that have not come out
+       within 16 cycles, are lost. An output beat that matches none but repeats the one before is repeated.
+
 Running it
 ----------
 
@@ -246,6 +269,15 @@ netlists and passed (14.1 s of RTL simulation, 98.9% of lines and branches, ever
 sign-off of layout f14 (``runs/signoff_f14.rst``) ran every run with it, on the RTL and on both netlists, with the
 coverage and mutant checks below. The directed and protocol tests were first run on an earlier state of the same
 RTL, which already had the new row choice, and passed there too, so none of them is waiting for RTL work.
+
+The count lines were added later and ran on the same RTL. All twelve runs passed in ``tb/run_bench.sh``, in
+17.8 s of simulation. Each stalls run received its 767 rows, with none lost or duplicated, and had ``isect_ready``
+low in 41% to 53% of its cycles and ``l1_req_ready`` in 47% to 55%. The pass-through run measured 2,234 beats, all
+at two cycles. Each count was then shown to fail on a copy of the RTL with one fault. A beat never pushed into the
+output stage stopped every stalls run at the progress watchdog with ``rows_lost 1``, and a skid entry read twice
+failed them with ``rows_received 768`` and ``rows_duplicated 1``. A third pass-through stage gave ``latency_min 3
+latency_max 3``, also with the per-cycle check taken out of a copy of the bench, and a lost and a repeated beat
+failed the pass-through run with both counted.
 
 Sign-off's coverage check reaches 98.9% of the lines (1,332 of 1,347) and 98.9% of the branches (604 of 611) over
 all runs, in the whole sign-off of f14. What stays uncovered is a default case of the cache's word layout, a few

@@ -219,6 +219,7 @@ module kalimba_lod_tb;
     if (errors >= MaxErrors && !finishing) begin
       finishing = 1'b1;
       $display("INFO too many errors, stopping");
+      print_counts();
       $display("BENCH FAIL");
       $error("testbench failed");
       $finish;
@@ -382,6 +383,19 @@ module kalimba_lod_tb;
   int           probe_max_latency = 0;
   int           probe_returned = 0;
 
+  // Row counts at the intersection port, kept apart from the scoreboard's tag states
+  bit           tag_expected[TagCount];
+  int           tag_beats[TagCount];
+  longint       rows_expected = 0;
+  longint       rows_received = 0;
+  longint       rows_duplicated = 0;
+
+  // Traffic window of the stalls run, from its first command to its last row
+  bit           stall_window = 1'b0;
+  longint       stall_cycles = 0;
+  longint       isect_ready_low = 0;
+  longint       l1_req_ready_low = 0;
+
   // Cached throughput window
   bit           cached_measure = 1'b0;
   bit           cached_started = 1'b0;
@@ -501,6 +515,24 @@ module kalimba_lod_tb;
     endcase
   endtask
 
+  task automatic count_row(input logic [511:0] beat);
+    int tag;
+    rows_received++;
+    if ($isunknown(beat[15:0])) return;
+    tag = int'(beat[15:0]);
+    if (tag_beats[tag] > 0) rows_duplicated++;
+    tag_beats[tag]++;
+  endtask
+
+  function automatic longint count_lost_rows();
+    longint lost;
+    lost = 0;
+    for (int i = 0; i < TagCount; i++) begin
+      if (tag_expected[i] && tag_beats[i] == 0) lost++;
+    end
+    return lost;
+  endfunction
+
   // Ends the run at once, naming the rows still missing
   task automatic stop_run(input string message);
     int shown;
@@ -514,6 +546,7 @@ module kalimba_lod_tb;
         shown++;
       end
     end
+    print_counts();
     $display("BENCH FAIL");
     $error("testbench stopped");
     $finish;
@@ -523,6 +556,10 @@ module kalimba_lod_tb;
   task automatic drop_all_hits();
     for (int i = 0; i < TagCount; i++) begin
       if (tag_state[i] == TagOutstanding || tag_state[i] == TagQueued) tag_state[i] = TagDropped;
+      if (tag_expected[i] && tag_beats[i] == 0) begin
+        tag_expected[i] = 1'b0;
+        rows_expected--;
+      end
     end
     outstanding = 0;
     hit_queue.delete();
@@ -768,6 +805,18 @@ module kalimba_lod_tb;
   logic [511:0] node_hist_data[3];
   longint       node_beats = 0;
 
+  // Pass-through latency of each beat, matched by its data
+  longint       node_sent_cycle[$];
+  logic [511:0] node_sent_data[$];
+  logic [511:0] node_last_data;
+  bit           node_matched = 1'b0;
+  longint       node_measured = 0;
+  longint       node_latency_min = 0;
+  longint       node_latency_max = 0;
+  longint       node_lost = 0;
+  longint       node_repeated = 0;
+  longint       node_unmatched = 0;
+
   task automatic drive_node();
     if (node_next_set) begin
       node_in_valid = node_next_valid;
@@ -897,9 +946,19 @@ module kalimba_lod_tb;
 
       // Transfers at the coming edge
       if (hit_valid && hit_ready === 1'b1) accept_hit();
-      if (isect_valid === 1'b1 && isect_ready) check_beat(isect_data, cycle + 1);
+      if (isect_valid === 1'b1 && isect_ready) begin
+        count_row(isect_data);
+        check_beat(isect_data, cycle + 1);
+      end
       if (l1_rsp_valid && l1_rsp_ready === 1'b1) l1_line_taken = 1'b1;
       if (l1_req_valid === 1'b1 && l1_req_ready) accept_l1_request();
+
+      // Ready lows of the stalls run
+      if (stall_window) begin
+        stall_cycles++;
+        if (!isect_ready) isect_ready_low++;
+        if (!l1_req_ready) l1_req_ready_low++;
+      end
 
       // Progress watchdog
       if (outstanding == 0 && hit_queue.size() == 0) last_progress = cycle;
@@ -947,6 +1006,9 @@ module kalimba_lod_tb;
     tag_state[tag] = TagOutstanding;
     tag_accept[tag] = cycle + 1;
     outstanding++;
+    tag_expected[tag] = 1'b1;
+    tag_beats[tag] = 0;
+    rows_expected++;
     if (!rst_n) window_hits++;
     if (cached_measure) begin
       if (!cached_started) begin
@@ -1025,11 +1087,94 @@ module kalimba_lod_tb;
                        node_out_data ^ node_hist_data[1]));
       end
       if (node_out_valid) node_beats++;
+      if (node_out_valid === 1'b1) measure_node_beat();
     end
     node_hist_valid[1] = node_hist_valid[0];
     node_hist_data[1] = node_hist_data[0];
     node_hist_valid[0] = node_in_valid;
     node_hist_data[0] = node_in_data;
+
+    // A beat that has not come out within 16 cycles is lost
+    while (node_sent_cycle.size() > 0 && node_sent_cycle[0] < cycle - 16) begin
+      node_lost++;
+      void'(node_sent_cycle.pop_front());
+      void'(node_sent_data.pop_front());
+    end
+    if (node_in_valid === 1'b1) begin
+      node_sent_cycle.push_back(cycle);
+      node_sent_data.push_back(node_in_data);
+    end
+  endtask
+
+  // Takes the oldest waiting input beat with the same data. The beats that it passes over are lost, and an output
+  // beat that matches none is a repeat of the previous one or unmatched.
+  task automatic measure_node_beat();
+    int match;
+    longint latency;
+    match = -1;
+    for (int i = 0; i < node_sent_data.size() && match < 0; i++) begin
+      if (node_sent_data[i] === node_out_data) match = i;
+    end
+    if (match < 0) begin
+      if (node_matched && node_out_data === node_last_data) begin
+        node_repeated++;
+      end else begin
+        node_unmatched++;
+      end
+      return;
+    end
+    node_lost += match;
+    for (int i = 0; i < match; i++) begin
+      void'(node_sent_cycle.pop_front());
+      void'(node_sent_data.pop_front());
+    end
+    latency = cycle - node_sent_cycle[0];
+    if (node_measured == 0 || latency < node_latency_min) node_latency_min = latency;
+    if (node_measured == 0 || latency > node_latency_max) node_latency_max = latency;
+    node_measured++;
+    node_matched = 1'b1;
+    node_last_data = node_out_data;
+    void'(node_sent_cycle.pop_front());
+    void'(node_sent_data.pop_front());
+  endtask
+
+  // Count lines of the stalls and pass-through runs. They leave out the word that sign-off reads as a figure.
+  task automatic print_counts();
+    if (test_name == "stalls") begin
+      $display("STALLS rows_expected %0d rows_received %0d rows_lost %0d rows_duplicated %0d", rows_expected,
+               rows_received, count_lost_rows(), rows_duplicated);
+      $display("STALLS cycles %0d isect_ready_low %0d (%0.1f%%) l1_req_ready_low %0d (%0.1f%%)", stall_cycles,
+               isect_ready_low, percent(isect_ready_low, stall_cycles), l1_req_ready_low,
+               percent(l1_req_ready_low, stall_cycles));
+    end
+    if (test_name == "passthrough") begin
+      $display("PASSTHROUGH beats %0d latency_min %0d latency_max %0d", node_measured, node_latency_min,
+               node_latency_max);
+    end
+  endtask
+
+  function automatic real percent(longint part, longint whole);
+    if (whole == 0) return 0.0;
+    return 100.0 * real'(part) / real'(whole);
+  endfunction
+
+  // Counts against their expectation, in every run
+  task automatic check_counts();
+    longint lost;
+    lost = count_lost_rows();
+    if (lost != 0 || rows_duplicated != 0 || rows_received != rows_expected) begin
+      fail($sformatf("rows: %0d expected, %0d received at the port, %0d lost, %0d duplicated", rows_expected,
+                     rows_received, lost, rows_duplicated));
+    end
+    if (node_lost != 0 || node_repeated != 0 || node_unmatched != 0) begin
+      fail($sformatf("pass-through: %0d beats lost, %0d repeated, %0d matching no input beat", node_lost,
+                     node_repeated, node_unmatched));
+    end
+    if (node_measured > 0 && (node_latency_min != 2 || node_latency_max != 2)) begin
+      fail($sformatf("pass-through latency from %0d to %0d cycles, not exactly 2", node_latency_min,
+                     node_latency_max));
+    end
+    if (test_name == "passthrough" && node_measured == 0) fail("no pass-through beat measured");
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -1670,6 +1815,8 @@ module kalimba_lod_tb;
              hits_accepted, beats_received, l1_requests, l1_lines_sent, reg_accesses);
     $display("INFO %0d pass-through beats checked", node_beats);
     $display("INFO largest acceptance-to-beat latency %0d cycles, %0d cycles simulated", max_latency, cycle);
+    check_counts();
+    print_counts();
     finishing = 1'b1;
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -1835,6 +1982,7 @@ module kalimba_lod_tb;
     reg_idle_junk = 1'b1;
     l1_mode = L1Random;
     l1_max_delay = 150;
+    stall_window = 1'b1;
     // A prefix of each scenario keeps all twelve runs within their time
     load_scenario(2);
     play(0, cmd_count < 700 ? cmd_count : 700);
@@ -1852,6 +2000,7 @@ module kalimba_lod_tb;
     ready_percent[1] = 30;
     play(cmd_count < 50 ? cmd_count : 50, cmd_count < 100 ? cmd_count : 100);
     wait_idle();
+    stall_window = 1'b0;
   endtask
 
   // Register map and the ordering of writes against hits
@@ -3122,6 +3271,8 @@ module kalimba_lod_tb;
       tag_probe[i] = 1'b0;
       tag_loose[i] = 1'b0;
       tag_row_check[i] = 1'b0;
+      tag_expected[i] = 1'b0;
+      tag_beats[i] = 0;
     end
     for (int i = 0; i < 32; i++) begin
       l1_busy[i] = 1'b0;
