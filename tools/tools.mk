@@ -12,6 +12,10 @@ export PNR_TOOL := laypnr
 # laypnr's own steps in the flow: timing aimed at sign-off's reading, and repair after detailed routing
 export PNR_AIM := 1
 export POST_DETAIL_ROUTE_TCL := $(abspath tools/route_repair.tcl)
+
+# First line of a LEF or Liberty view as laypnr writes it, which make views replaces with its own
+VIEWS_WRITER_HEADER = generated-by: laypnr
+
 # laypnr's extraction hands its result to the timer directly with -for_timing; the flow's scripts extract with these
 export KL_EXTRACT_ARGS := -for_timing
 
