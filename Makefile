@@ -267,10 +267,15 @@ $(HANDOFF_CHECKS): check-handoff-sdc-%: $(filter $(TIMER_LIBS)/%,$(foreach corne
 # from the functional mode's hand-off checks. The scan inputs reach their first registers over long wires, which a
 # view that ends at the pin can't time as flat timing does, so the page gives their gap instead of failing on it.
 .PHONY: port-timing-table
+# The scan, pass-through and L1 inputs reach their input buffers over up to 16.5 fF of wire (f16), whose
+# resistance a view that ends at the pin can't show, so their rows may differ from sign-off's by more than the
+# tolerance. The page gives each gap.
+PORT_TABLE_ALLOW := "scan inputs" "pass-through inputs" "L1 request and return inputs"
 port-timing-table: $(foreach corner,slow typical fast,check-handoff-sdc-func-$(corner))
 	$(PYTHON_EXE) scripts/port_timing_table.py $(foreach corner,slow typical fast,--lib-$(corner) \
 	  $(HANDOFF)/kalimba_lod_$(corner).lib --check-$(corner) $(BUILD)/checks/handoff_func-$(corner).tsv) \
-	  --sdc $(HANDOFF)/kalimba_lod.func.sdc --allow "scan inputs" --command "make port-timing-table" --out doc/port_timing.rst
+	  --sdc $(HANDOFF)/kalimba_lod.func.sdc --allow $(PORT_TABLE_ALLOW) --command "make port-timing-table" \
+	  --out doc/port_timing.rst
 
 # Equivalence of the layout's netlist with the RTL
 equivalence: $(if $(filter eco,$(LAYOUT)),$(LAYOUT_GDS),$(RESULTS)/6_final.odb)
