@@ -1,10 +1,11 @@
 Project checks
 ==============
 
-After the sign-off command, ``make signoff`` runs five checks of our own. Three cover targets that the command
+After the sign-off command, ``make signoff`` runs six checks of our own. Three cover targets that the command
 does not measure (the scan chains, the control outputs after reset and the share of SLVT cells). The fourth reads
 the clock trees at the slow and fast corners in both modes, where the command reads clock-pin slew at the typical
-corner only. The fifth looks inside the design for the freeze and for array indexes in range. ``make checks`` runs them alone. Each check prints what it
+corner only. The fifth looks inside the design for the freeze and for array indexes in range. The sixth reads the
+hand-off constraints as a chip team would. ``make checks`` runs them alone. Each check prints what it
 measured and exits non-zero on a miss, on a missing input and on anything it cannot read. Their inputs are make
 variables, so that they can be pointed at any netlist, layout, parasitics or constraints.
 
@@ -38,6 +39,13 @@ variables, so that they can be pointed at any netlist, layout, parasitics or con
      - RTL files and the synthesized netlist, with the same models and the test cases
      - a register inside the freeze changes or an SRAM is enabled in a frozen cycle, a freeze copy is late, or
        an array index is out of range in a valid stage
+   * - Hand-off constraints
+     - ``scripts/check_handoff_sdc.tcl`` in OpenSTA, once for each mode and corner
+     - the handed-over netlist, parasitics and SDC of the mode, the kit's Liberty of the corner, and the timing
+       folder of the sign-off run on the same layout
+     - the SDC names an object that the netlist lacks or reads with any message, a loaded net has no parasitics,
+       the constraints as read differ from sign-off's apart from the reference registers, a port is in no
+       interface, or an interface's worst port slack is more than 1 ps from sign-off's
 
 The two simulations run in the four-state simulator named in ``tools/checks.mk``. The kit ships cell Verilog for
 its RVT cells only, so each check writes, in its run folder, a model file of the cells that the design uses,

@@ -263,6 +263,15 @@ use placement-estimated wires, routed figures extracted parasitics. Area is stan
      - not kept
      - 133,017 routed
      - 21,214 routed
+   * - :doc:`eco_reference` f16 (f14 with the ECO round's reference picked after its clock edits); :doc:`signoff_f16`
+     - GDS and ECO, whole sign-off, own checks
+     - +12.9 placed, +5.5 routed, +16.9 at sign-off
+     - 0
+     - +21.4 / +7.1 at sign-off
+     - as f14
+     - 0
+     - 139,932
+     - 21,722, 66.7%
    * - :doc:`lane_cost` l7, l8 (frozen RTL at 7 and 8 lanes)
      - synthesis
      - --
@@ -276,4 +285,6 @@ use placement-estimated wires, routed figures extracted parasitics. Area is stan
 The whole sign-off of f10 is recorded in :doc:`signoff_f10`, and its cell count, split by kind of cell against the
 planned 82,000, in :doc:`cell_count`. The variants v1 to v7 that decided what went into f11 to f14 are in
 :doc:`cell_reduction`, and the whole sign-off of f14 in :doc:`signoff_f14`. The decoder's clock gates, tried in v8
-to v11 and f15 and dropped, are in :doc:`decoder_gating`.
+to v11 and f15 and dropped, are in :doc:`decoder_gating`. f16, the layout of release 1.0, is recorded in
+:doc:`eco_reference` and :doc:`signoff_f16`, its two netlist results in :doc:`netlist_results`, and the CI runs in
+:doc:`ci`.

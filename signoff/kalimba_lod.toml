@@ -99,3 +99,16 @@ names = [
     "isect_data[509]", "isect_data[510]", "isect_data[511]"
 ]
 reason = "bits 63:51 and 511:427 of a row beat are zero by the beat format"
+
+# Views of release 1.0, committed, against those that make views has just built from the same layout
+[[rebuilt]]
+committed = "views/kalimba_lod.lef"
+built = "$build/views/kalimba_lod.lef"
+
+[[rebuilt]]
+committed = "views/kalimba_lod_*.lib"
+built = "$build/views/kalimba_lod_*.lib"
+
+[[rebuilt]]
+committed = "views/kalimba_lod.*.sdc"
+built = "$build/views/kalimba_lod.*.sdc"

@@ -1,0 +1,38 @@
+CI runs
+=======
+
+CI (``.ci/run``) runs ``make ci``: the sign-off's function checks (lock, design, bench, coverage, mutants), the flow
+at full size through detailed routing with its gates, the early sign-off of the placed design, equivalence of the
+final netlist with the RTL, the floorplan and scan check, and the freeze check. It aims at 30 minutes. Measured in
+parts on this machine, the function checks take 5 to 16 minutes, the flow 6 to 15 minutes at 5 to 10 threads, and
+the rest a few minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - What it added
+     - Time
+     - Conditions
+   * - b9ebe45
+     - the whole sign-off of f10 recorded
+     - 14 minutes
+     - empty checkout, machine otherwise idle
+   * - 6c9a755
+     - the freeze check
+     - 22 minutes
+     - beside the last checks of a sign-off run
+   * - 88a68ad
+     - layout f14
+     - 16 minutes
+     - beside a whole sign-off
+   * - f136481
+     - clock gates in the decoder tried and dropped
+     - 15 minutes
+     - gave f14's placed and routed figures again
+   * - 4f054b2
+     - the stricter reset tests of the testbench
+     - 14 minutes
+     - gave f14's figures once more
+
+The figures of later runs are in the runs table (:doc:`runs`) and in the record of the release layout's sign-off (:doc:`signoff_f16`).
