@@ -66,7 +66,8 @@ delays and exceptions, each exception with its reason as a comment. Port delays 
 of each clock, whose arrival is nearest the mean of the clock's registers at every corner
 (``u_node_pipe.g_group[6].data_b[6]`` for ``clk`` and ``u_regs.data_in[0]`` for ``cfg_clk`` on f16).
 ``make check-handoff-sdc`` reads each file in a fresh OpenSTA session with the handed-over netlist and parasitics,
-fails on any object that it cannot find, and compares each interface's worst port slack with sign-off's. Timing of
+fails on any object that it cannot find, and compares each interface's worst port slack with sign-off's
+(:doc:`../runs/handoff_views`). Timing of
 the SRAMs rests on the kit's typical view only, so every figure that includes an SRAM arc is an estimate.
 
 Outline and pins

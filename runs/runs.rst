@@ -286,5 +286,5 @@ The whole sign-off of f10 is recorded in :doc:`signoff_f10`, and its cell count,
 planned 82,000, in :doc:`cell_count`. The variants v1 to v7 that decided what went into f11 to f14 are in
 :doc:`cell_reduction`, and the whole sign-off of f14 in :doc:`signoff_f14`. The decoder's clock gates, tried in v8
 to v11 and f15 and dropped, are in :doc:`decoder_gating`. f16, the layout of release 1.0, is recorded in
-:doc:`eco_reference` and :doc:`signoff_f16`, its two netlist results in :doc:`netlist_results`, and the CI runs in
-:doc:`ci`.
+:doc:`eco_reference` and :doc:`signoff_f16`, its two netlist results in :doc:`netlist_results`, its hand-off
+views against sign-off in :doc:`handoff_views`, and the CI runs in :doc:`ci`.
