@@ -34,5 +34,9 @@ the rest a few minutes.
      - the stricter reset tests of the testbench
      - 14 minutes
      - gave f14's figures once more
+   * - b00bf94
+     - release 1.0: views, the ECO round's reference, the bench's counts
+     - 17 minutes
+     - empty HOME, beside the release run; gave f16's routed figures
 
 The figures of later runs are in the runs table (:doc:`runs`) and in the record of the release layout's sign-off (:doc:`signoff_f16`).

@@ -272,6 +272,15 @@ use placement-estimated wires, routed figures extracted parasitics. Area is stan
      - 0
      - 139,932
      - 21,722, 66.7%
+   * - :doc:`signoff_f16` f16 rebuilt by ``make signoff`` with the release bars from a clean clone of b00bf94
+     - GDS and ECO, views, whole sign-off with ``--release``, own checks
+     - as f16, ECO DEF identical
+     - 0
+     - as f16
+     - as f16
+     - 0
+     - 139,932
+     - 21,722, 66.7%
    * - :doc:`lane_cost` l7, l8 (frozen RTL at 7 and 8 lanes)
      - synthesis
      - --

@@ -64,7 +64,32 @@ freeze register by register on the synthesized netlist, all 50 floorplan and sca
 (exit 0). ``make views`` and the hand-off constraints' check of the functional mode at SS, TT and FF passed
 against this sign-off run, and ``make port-timing-table`` wrote the port timing page from them.
 
+Release run from a clean clone
+------------------------------
+
+Commit b00bf94, release 1.0, was cloned into a fresh folder with an empty build folder, and
+``make signoff SIGNOFF_ARGS=--release NUM_CORES=8`` ran there. It rebuilt everything from the RTL (synthesis, the
+flow, the ECO round, the views, the picture, the floorplan check and equivalence), ran the whole sign-off with the
+release bars, which allow nothing open, and then the project's own checks::
+
+    PASS  lock, rebuilt, size, placement, grid, design, structure, macros, bench, crossings, equiv, coverage,
+          lvs, mutants, electrical, parasitics, slack, corners, gatesim, drc, power, routing, ir, rtl,
+          exceptions, clocks, constrained, sdc, goals, record
+    N/A   frozen, antenna, levels, faults
+    SIGNOFF PASS kalimba_lod: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The own checks then passed: the scan shift through all 32 chains, no control output unknown after reset on the RTL and
+the netlist, 9.83% SLVT, the clock trees at SS and FF in both modes, the freeze on the RTL and the synthesized
+netlist, all 50 floorplan and scan items, the equivalence job (exit 0), and the hand-off constraints read alone in
+all six sessions of both modes and three corners, each within 1 ps of this run's port slack. The whole run took 104
+minutes, 78 of them in the sign-off command, with the command exiting 0.
+
+The ECO layout's DEF equals f16's apart from its header lines, and the netlist equals the working copy's byte for
+byte. The six committed views equalled the rebuilt ones (``rebuilt``), and every figure lay within 2% of
+``runs/signoff.csv`` (``record``). CI ran on a clean clone of the same commit, with an empty home folder, beside the
+release run, and passed in 17 minutes with f16's routed figures (:doc:`ci`).
+
 The sign-off's own simulation runs of the testbench on the final netlist give the two results that the requirements
 ask to be recorded (:doc:`netlist_results`): no row lost or duplicated in the three stalls runs, and every
-pass-through beat exactly two cycles late. As before, 58 of 89,201 points of the RTL comparison rest on 20,000
+pass-through beat exactly two cycles late, with the same lines in the release run. As before, 58 of 89,201 points of the RTL comparison rest on 20,000
 random cycles, and timing, power and drop through the SRAMs rest on their typical-only views and are estimates.
