@@ -82,7 +82,7 @@ The own checks then passed: the scan shift through all 32 chains, no control out
 the netlist, 9.83% SLVT, the clock trees at SS and FF in both modes, the freeze on the RTL and the synthesized
 netlist, all 50 floorplan and scan items, the equivalence job (exit 0), and the hand-off constraints read alone in
 all six sessions of both modes and three corners, each within 1 ps of this run's port slack. The whole run took 104
-minutes, 78 of them in the sign-off command, with the command exiting 0.
+minutes, about 82 of them in the sign-off command, with the command exiting 0.
 
 The ECO layout's DEF equals f16's apart from its header lines, and the netlist equals the working copy's byte for
 byte. The six committed views equalled the rebuilt ones (``rebuilt``), and every figure lay within 2% of
