@@ -9,8 +9,11 @@ ir_drop_pct = 3
 [routing]
 top_layer = "M7"
 
-# SRAM power for static drop
+# Power at the workload, on which the static drop rests: the whole workload run in the functional mode,
+# with the SRAM power of the specification
 [power]
+workload = "test=workload"
+mode = "func"
 macro_mw.fakeram_256x128 = 3.5
 macro_mw.fakeram_256x64 = 2.0
 
