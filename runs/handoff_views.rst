@@ -47,6 +47,36 @@ The timer reads a clock gate whose test enable is held at 1 as passing no clock,
 gate. The check therefore reads a run-time copy of the kit's flip-flop Liberty with that condition taken off the
 gate's clock arc, as sign-off does.
 
+Order of the written constraints
+--------------------------------
+
+A clean rebuild of release 1.0 failed this check at SS in both modes, with every port slack in agreement, because
+its sign-off wrote the two SRAMs' derates in the opposite order to the check's own timing session, and the check
+compared the written files line by line. The timer keeps no fixed order for those commands. The check now joins
+each command's continued lines and compares the two sides' commands as multisets, reference pins aside as before.
+A written file holds each setting once, so order cannot change its meaning there. A second command that differs
+from another only in its values would set the same thing again, where the later one wins, so it fails the check.
+
+On layout f16 with its sign-off run (``SIGNOFF_RUN=f16``), all six sessions passed. The clean rebuild's files were
+not kept, so we made its order in a copy of f16's sign-off constraints with the two SRAMs' derates swapped. The
+check of 1.0 failed on that copy in the functional mode at SS with the five faults of the rebuild, and the new check
+passed on it in both modes at SS. A copy of the hand-off constraints with the derates given per SRAM in the other
+order passed as well, though the timer wrote its usual order from it. A copy with the SRAMs' setup derate raised
+from 1.10 to 1.12 and one with ``isect_ready``'s latest input delay raised from 285 to 295 ps failed in the
+functional mode at SS, each naming its lines, and so did a copy of sign-off's constraints with a second ``set_load``
+on ``hit_ready``::
+
+    FAIL func slow: only in the hand-off constraints, line 7532: 'set_timing_derate -cell_check -late 1.120000 [get_lib_cells {fakeram_256x128/fakeram_256x128}]'
+    FAIL func slow: only in the sign-off constraints, line 7532: 'set_timing_derate -cell_check -late 1.100000 [get_lib_cells {fakeram_256x128/fakeram_256x128}]'
+    check-handoff-sdc: FAIL func slow, 5 faults
+
+    FAIL func slow: only in the hand-off constraints, line 531: 'set_input_delay 0.295000 -clock [get_clocks {clk}] -max -add_delay -reference_pin PIN [get_ports {isect_ready}]'
+    FAIL func slow: only in the sign-off constraints, line 531: 'set_input_delay 0.285000 -clock [get_clocks {clk}] -max -add_delay -reference_pin PIN [get_ports {isect_ready}]'
+    FAIL func slow: intersection ready in setup: hand-off 42.17 ps (isect_ready), sign-off 50.71 ps (isect_ready) moved by 1.46 ps
+    check-handoff-sdc: FAIL func slow, 4 faults
+
+    FAIL func slow: sign-off constraints set one thing twice, at lines 5026 and 5027: 'set_load -pin_load 5.000000 [get_ports {hit_ready}]'
+
 Faults of the Liberty views
 ---------------------------
 

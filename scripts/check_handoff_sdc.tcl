@@ -115,15 +115,69 @@ foreach {- clock pin port} [regexp -all -inline -line $delay_line [read $text]] 
     dict set our_reference $port [list $clock $pin]
 }
 close $text
-if {$held(handoff) ne $held(signoff)} {
-    set handoff_lines [split $held(handoff) \n]
-    set signoff_lines [split $held(signoff) \n]
+
+# Commands, with their continued lines joined
+proc commands {text} {
+    set commands {}
+    set command ""
+    set number 0
+    foreach line [split $text \n] {
+        incr number
+        if {$command eq ""} {
+            set first $number
+        }
+        append command " " [string trim $line]
+        if {[string index $command end] eq "\\"} {
+            set command [string range $command 0 end-1]
+            continue
+        }
+        set command [regsub -all {\s+} [string trim $command] " "]
+        if {$command ne "" && ![string match #* $command]} {
+            lappend commands [list $first $command]
+        }
+        set command ""
+    }
+    return $commands
+}
+
+# The timer writes some commands in no fixed order (the SRAMs' derates), so each side's commands are compared as a
+# multiset. That holds while each setting is written once. Two commands that differ only in their values set one
+# thing, and the later one wins, so a second one fails the check.
+foreach side {handoff signoff} name {hand-off sign-off} {
+    set lines($side) {}
+    set settings {}
+    foreach entry [commands $held($side)] {
+        lassign $entry number command
+        dict lappend lines($side) $command $number
+        set setting [regsub -all {(^| )-?[0-9.]+(e[-+]?[0-9]+)?(?= |$)} $command {\1#}]
+        if {[dict exists $settings $setting]} {
+            lappend failures "$name constraints set one thing twice, at lines [dict get $settings $setting] and $number:\
+                '$command'"
+        }
+        dict set settings $setting $number
+    }
+}
+foreach side {handoff signoff} other {signoff handoff} {
+    set only($side) {}
+    dict for {command numbers} $lines($side) {
+        set matched [expr {[dict exists $lines($other) $command] ? [llength [dict get $lines($other) $command]] : 0}]
+        foreach number [lrange $numbers $matched end] {
+            lappend only($side) [list $number $command]
+        }
+    }
+    set only($side) [lsort -integer -index 0 $only($side)]
+}
+if {[llength $only(handoff)] || [llength $only(signoff)]} {
+    lappend failures "constraints differ from sign-off's, unmatched lines: [llength $only(handoff)] of the\
+        hand-off's, [llength $only(signoff)] of sign-off's"
     set shown 0
-    for {set at 0} {$at < max([llength $handoff_lines], [llength $signoff_lines]) && $shown < 5} {incr at} {
-        if {[lindex $handoff_lines $at] ne [lindex $signoff_lines $at]} {
-            lappend failures "constraints differ from sign-off's at line [expr {$at + 1}]:\
-                hand-off '[lindex $handoff_lines $at]', sign-off '[lindex $signoff_lines $at]'"
-            incr shown
+    for {set at 0} {$shown < 5 && $at < max([llength $only(handoff)], [llength $only(signoff)])} {incr at} {
+        foreach side {handoff signoff} name {hand-off sign-off} {
+            if {$shown < 5 && $at < [llength $only($side)]} {
+                lassign [lindex $only($side) $at] number command
+                lappend failures "only in the $name constraints, line $number: '$command'"
+                incr shown
+            }
         }
     }
 }
