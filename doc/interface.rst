@@ -43,8 +43,9 @@ Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` must stay low for at least 16 ``clk`` cycles, and ``cfg_rst_n`` for at least 8 ``cfg_clk`` cycles. Both
-clocks must run during a reset. The lengths cover the two synchronizer stages, the synchronous clear of every
-pipeline register and the return of the register port's internal request and acknowledge levels to idle.
+clocks must run during a reset. The lengths cover the two synchronizer stages, the local reset register that the
+cache, the decoder, the packer and the L1 port keep a cycle behind them, the synchronous clear of every pipeline
+register and the return of the register port's internal request and acknowledge levels to idle.
 
 Effect of ``rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -56,7 +56,11 @@ included, enters and leaves reset at a clock edge. Traversal and the intersectio
 reset, and an output that fell between two of their clock edges could be seen high by some of their flops and low
 by others. No port accepts a transfer while the logic behind it is in reset, because the port's ready or valid
 register enters reset at the same edge. Registers reset synchronously from the synchronized reset, which keeps
-them on plain scan flops, since no ASAP7 scan flop has a reset pin. The synchronizer flops themselves clear
+them on plain scan flops, since no ASAP7 scan flop has a reset pin. The cache, the decoder, the packer and the L1
+port take it from a local register a cycle behind, so that the reset net reaches one flop in each of them.
+Synthesis treats the synchronized reset as untimed, because it comes through the synchronizer's test bypass, and
+an enable that reads it directly keeps a multiplexer on every register instead of a clock gate. The synchronizer
+flops themselves clear
 asynchronously only in ``test_mode``, where the synchronizers are bypassed so that the tester controls reset. In
 shift mode the tester holds both resets inactive.
 

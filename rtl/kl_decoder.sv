@@ -59,6 +59,14 @@ module kl_decoder
     FLUSH
   } lane_state_t;
 
+  // Local reset, a cycle behind the block's. The block's reset comes through the synchronizer's test bypass,
+  // which synthesis treats as untimed, and read directly it would keep every hold enable off a clock gate.
+  (* keep *) logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // Hold: freeze, or the core's own stall (a chunk to pack while the cache port's skid is full, or reset).
   // Freeze reaches only the register enables and the cache port queue. The units on the other side of the start,
   // staging and cache handshakes drop their valid and ready while frozen, so only the stall gates this side's
@@ -69,7 +77,7 @@ module kl_decoder
   logic       hold;
   logic [1:0] hold_lanes;
 
-  assign stall = stall_chunk || !rst_n;
+  assign stall = stall_chunk || !local_rst_n;
   assign hold = freeze_core || stall;
   assign hold_lanes = freeze_lanes | {2{stall_chunk}};
 
@@ -94,7 +102,7 @@ module kl_decoder
       .LANES(LANES)
   ) u_pre (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(local_rst_n),
       .hold(hold),
       .stall(stall),
       .dec_start_valid(dec_start_valid),
@@ -196,7 +204,7 @@ module kl_decoder
   assign line1_in_next = (line1_in | lane_response) & ~load;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       line1_asked <= '0;
       line1_in <= '0;
     end else if (!hold) begin
@@ -285,7 +293,7 @@ module kl_decoder
   logic [CHUNK_WIDTH-1:0] gather_chunk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       gather_valid <= 1'b0;
     end else if (!hold) begin
       gather_valid <= issue;
@@ -347,7 +355,7 @@ module kl_decoder
   logic [CHUNK_WIDTH-1:0] compute_chunk;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       compute_valid <= 1'b0;
       result_valid <= 1'b0;
     end else if (!hold) begin
@@ -501,7 +509,7 @@ module kl_decoder
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       state[0] <= FREE;
       state[1] <= FREE;
       tail <= '0;
@@ -544,7 +552,7 @@ module kl_decoder
   assign chunk_next = hold ? pack_chunk : compute_valid && depth[compute_context] == 3'd5 && sends[compute_chunk];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       stall_chunk <= 1'b0;
     end else begin
       stall_chunk <= skid_next && chunk_next;
@@ -552,7 +560,7 @@ module kl_decoder
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       cw_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (out_take) begin
