@@ -40,7 +40,7 @@ set_design_rules -same_polarity
 set_reset_inputs {rst_n cfg_rst_n}
 
 # Enables become clock gates of the kit
-set_clock_gating -cells ICGx1_ASAP7_75t_L
+set_clock_gating -cells ICGx1_ASAP7_75t_L -max_bits 16
 
 read_rtl -top kalimba_lod -parameter LANES=$lanes -ignore_assertions $sources
 read_sdc -read_dir /opt/signoff $sdc
