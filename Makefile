@@ -35,7 +35,11 @@ FLOORPLAN_TCL_DATA := $(abspath $(BUILD)/floorplan_geometry.tcl)
 FUNC_SDC := constraints/kalimba_lod.func.sdc
 LAYOUT_SDC := constraints/kalimba_lod.layout.sdc
 
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# Cells that layout does not take. The small xp sizes crowd the pins, but the HB delay cells stay free for hold
+# repair, where one of them stands for several buffers (ahead of the SRAM inputs, about five). The clock gates
+# may be copied and sized by the tree builder, in the low and regular thresholds only.
+DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* I*xp*_ASAP7* N*xp*_ASAP7* X*xp*_ASAP7* M*xp*_ASAP7* \
+	HAxp*_ASAP7* SDF* ICG*DC_ASAP7* ICG*_ASAP7_75t_SL DFFHQx4_ASAP7_75t_*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME) \
@@ -76,7 +80,7 @@ $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
 	  flow/scan_swap.tcl flow/macro_place.tcl flow/pins.tcl flow/pdn.tcl FLOORPLAN_ARGS=$(FLOORPLAN_ARGS)
 
 $(STAMPS)/place: $(STAMPS)/floorplan FORCE
-	@$(STAMP) $@ $(STAMPS)/floorplan flow/scan_stitch.tcl flow/place_repair.tcl
+	@$(STAMP) $@ $(STAMPS)/floorplan flow/scan_stitch.tcl flow/place_repair.tcl flow/port_buffers.tcl
 
 $(STAMPS)/cts: $(STAMPS)/place FORCE
 	@$(STAMP) $@ $(STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl
@@ -377,6 +381,16 @@ check-freeze:
 	  --cases tests/cases --work $(CHECKS)/freeze_netlist --simulate '$(FREEZE_NETLIST_SIM)' \
 	  $(if $(FREEZE_PATCH),--patch $(FREEZE_PATCH) --patch-rtl $(RTL_FILES) --synthesize '$(FREEZE_SYNTH)') || status=1; \
 	exit $$status
+
+# Setup slack of the freeze's reach on the final layout at SS: isect_ready to the freeze copies, and the copies to
+# the clock gates' enables
+.PHONY: freeze-paths
+freeze-paths:
+	mkdir -p $(CHECKS)
+	CHECK_LIBS='$(CHECK_LIBS_slow)' CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SPEF=$(CHECK_SPEF_slow) CHECK_SDC=$(CHECK_SDC_func) \
+	  CHECK_REPORT=$(CHECKS)/freeze_paths.txt sta -no_init -no_splash -exit scripts/report_freeze_paths.tcl \
+	  > $(CHECKS)/freeze_paths.log 2>&1; status=$$?; grep -E '^(isect|freeze|report-freeze)' $(CHECKS)/freeze_paths.log; \
+	  [ $$status = 0 ] && grep -q '^report-freeze-paths: done' $(CHECKS)/freeze_paths.log
 
 # Whole sign-off on the final layout, then the project's own checks. SIGNOFF_ARGS adds options of the sign-off
 # command, such as --release or --record.

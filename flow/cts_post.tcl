@@ -20,21 +20,50 @@ proc tree_root {net} {
     return [$net getName]
 }
 
+# Ungated nets of the tree by root: leaf nets that clock registers, and every other net of the tree. Gated
+# nets are left out, since a gate closed for its registers would stop an SRAM's clock with them.
 set leaves {}
+set branches {}
 foreach inst [$block getInsts] {
     if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
     set out [[$inst findITerm Y] getNet]
     if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} continue
     set clocks_registers 0
+    set points {}
+    lassign [$inst getLocation] x y
+    lappend points [list $x $y]
     foreach iterm [$out getITerms] {
         if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
             set clocks_registers 1
-            break
+        }
+        if {[$iterm isInputSignal]} {
+            lappend points [[$iterm getInst] getLocation]
         }
     }
-    if {!$clocks_registers} continue
-    lassign [$inst getLocation] x y
-    lappend leaves [list [tree_root $out] $out $x $y]
+    set entry [list [tree_root $out] $out $points]
+    if {$clocks_registers} {
+        lappend leaves $entry
+    } else {
+        lappend branches $entry
+    }
+}
+
+proc nearest_net {nets root x y} {
+    set best {}
+    set best_distance 1e18
+    foreach entry $nets {
+        lassign $entry net_root net points
+        if {$net_root ne $root} continue
+        foreach point $points {
+            lassign $point point_x point_y
+            set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    list $best $best_distance
 }
 
 set sram_index 0
@@ -42,16 +71,12 @@ foreach entry $::sram_clock_pins {
     lassign $entry name root
     set pin [[$block findInst $name] findITerm clk]
     lassign [$pin getAvgXY] found x y
-    set best {}
-    set best_distance 1e18
-    foreach leaf $leaves {
-        lassign $leaf leaf_root net leaf_x leaf_y
-        if {$leaf_root ne $root} continue
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
+
+    # A leaf within reach, else the nearest point of a net higher in the tree. Where the registers around an
+    # SRAM are all behind gates, the nearest ungated leaf can lie 100 um away.
+    lassign [nearest_net $leaves $root $x $y] best best_distance
+    if {$best_distance > 30 * $dbu} {
+        lassign [nearest_net [concat $leaves $branches] $root $x $y] best best_distance
     }
     if {$best eq ""} {
         error "clock tree: no leaf of $root for $name"
@@ -76,6 +101,9 @@ foreach entry $::sram_clock_pins {
 global_connect
 
 source $::env(FLOW_DIR)/scan_restitch.tcl
+
+# Clock tree roots at their pins
+source $::env(FLOW_DIR)/port_buffers.tcl
 
 # Port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1

@@ -2,9 +2,9 @@
 #
 # The tree is built against estimated wires. Once routed, the roots of some gated subtrees drive five or six
 # leaf buffers 50 um apart, and their leaf inputs read up to 84 ps at SS against the 60 ps clock-pin limit. Their
-# drivers get the next size up, in passes timed again in between, up to BUFx24. Each step loads the net in front
-# of the buffer more, so a step that takes that net over the aim is undone where its driver is a clock gate,
-# which has no larger size here. A net still over 55 ps with a BUFx24 is long rather than heavy: with four sinks
+# drivers get the next size up, in passes timed again in between, up to BUFx24, and clock gates up to ICGx5 of
+# their threshold. Each step loads the net in front of the cell more, so a step that takes that net over the aim
+# is undone where its driver has no larger size. A net still over 55 ps with a BUFx24 is long rather than heavy: with four sinks
 # or more, a copy of its driver (smaller if the gate in front needs it, or else a repeater halfway, one level deeper)
 # takes the sinks beyond the median distance, and with fewer, a repeater goes halfway to each sink over 40 um
 # away. A last round of sizing follows. Sizing aims at 50 ps, since the timer here read clock nets up to 6 ps
@@ -17,6 +17,11 @@ set ::next_size {
     BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
     BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
     BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+foreach threshold {L R} {
+    foreach {from to} {1 2 2 3 3 4 4 5} {
+        dict set ::next_size ICGx${from}_ASAP7_75t_$threshold ICGx${to}_ASAP7_75t_$threshold
+    }
 }
 
 extract_parasitics {*}$::env(KL_EXTRACT_ARGS) -ext_model_file $::env(RCX_RULES)
@@ -58,8 +63,15 @@ proc clock_tree_worst {block} {
 
 # Whether the net in front of a buffer may take more load: its driver can be sized up later, or it stays within
 # the aim or within what it read before
+proc clock_input {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [$inst findITerm CLK]
+    }
+    return [$inst findITerm A]
+}
+
 proc input_can_take {buffer before} {
-    set input_net [[$buffer findITerm A] getNet]
+    set input_net [[clock_input $buffer] getNet]
     set driver [net_driver $input_net]
     if {$driver ne "" && [dict exists $::next_size [[$driver getMaster] getName]]} {
         return 1
@@ -80,7 +92,7 @@ proc size_passes {block label} {
             if {$driver eq ""} continue
             set master [[$driver getMaster] getName]
             if {![dict exists $::next_size $master]} continue
-            set before [worst_slew_ps [[$driver findITerm A] getNet]]
+            set before [worst_slew_ps [[clock_input $driver] getNet]]
             $driver swapMaster [[ord::get_db] findMaster [dict get $::next_size $master]]
             if {![input_can_take $driver $before]} {
                 $driver swapMaster [[ord::get_db] findMaster $master]

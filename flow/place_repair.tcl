@@ -14,3 +14,9 @@ repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Port cells at their pins
+source $::env(FLOW_DIR)/port_buffers.tcl
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement

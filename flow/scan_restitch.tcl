@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
 # Scan input behind a net, through buffers and inverters: the next register of a chain, or the chain's output
 proc restitch::next_link {net scan_inputs} {
     set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
             foreach bterm [$net getBTerms] {

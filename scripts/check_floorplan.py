@@ -26,6 +26,17 @@ EDGES = [
 ]
 PASS_THROUGH = r"^node_(in|out)_"
 
+# Longest wire from a pin to its first cell (the port buffer, or the tie cell of a constant output), in um. The
+# Liberty views end at the pin, so the wire behind it shows there as a bare capacitance while flat timing shares
+# its resistance with the driver outside: on f16, 80 um (15 fF) behind scan_in[16] made a gap of 10.2 ps on its
+# hold. On the kit's layers 8 um is about 1.4 fF and 0.3 kohm with the vias down to M1, which keeps that gap
+# under 1 ps even if it shrank only in proportion to the length, against 3 ps allowed. The pins sit 1.08 um
+# outside the core, and where the L1 pins crowd between two staging SRAMs their buffers fill four rows, about
+# 5 um from the farthest pin, with some more for the router's detours.
+PORT_WIRE = 8.0
+# The clock pins feed the trees, whose roots exist only from the clock tree stage on
+CLOCKS = ("clk", "cfg_clk")
+
 
 class Layout:
     def __init__(self):
@@ -35,13 +46,14 @@ class Layout:
         self.components = {}  # name: (master, x, y, orient, status)
         self.pins = {}  # name: (layer, x, y, direction)
         self.nets = {}  # name: [(instance or PIN, pin)]
+        self.routing = {}  # name: text of the routed wires, for nets on a pin
 
 
 def unescape(name):
     return name.replace("\\", "")
 
 
-def read_def(path):
+def read_def(path, keep_routing=False):
     layout = Layout()
     section = None
     statement = ""
@@ -68,12 +80,12 @@ def read_def(path):
             statement += " " + line.strip()
             if not statement.rstrip().endswith(";"):
                 continue
-            parse_statement(layout, section, statement)
+            parse_statement(layout, section, statement, keep_routing)
             statement = ""
     return layout
 
 
-def parse_statement(layout, section, statement):
+def parse_statement(layout, section, statement, keep_routing=False):
     units = layout.units
     if section == "COMPONENTS":
         match = re.match(r"\s*-\s+(\S+)\s+(\S+)", statement)
@@ -103,7 +115,11 @@ def parse_statement(layout, section, statement):
             body = statement.split(";")[0]
             body = re.split(r"\+\s+(ROUTED|FIXED|COVER|USE|SOURCE|WEIGHT|NONDEFAULTRULE|SHIELDNET)", body)[0]
             connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
-            layout.nets[unescape(match.group(1))] = [(unescape(inst), unescape(pin)) for inst, pin in connections]
+            name = unescape(match.group(1))
+            layout.nets[name] = [(unescape(inst), unescape(pin)) for inst, pin in connections]
+            if keep_routing and any(inst == "PIN" for inst, _ in connections):
+                wires = re.search(r"\+\s+(?:ROUTED|FIXED|COVER)\s(.*)", statement.split(";")[0])
+                layout.routing[name] = wires.group(1) if wires else ""
 
 
 def read_lef_masters(paths):
@@ -118,13 +134,22 @@ def read_lef_masters(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"size": None, "outputs": set()}
+                    masters[name] = {"size": None, "outputs": set(), "pins": {}}
                 elif name and words[0] == "SIZE":
                     masters[name]["size"] = (float(words[1]), float(words[3]))
                 elif name and words[0] == "PIN":
                     pin = words[1]
                 elif name and pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
                     masters[name]["outputs"].add(pin)
+                elif name and pin and words[0] in ("RECT", "POLYGON"):
+                    numbers = [float(word) for word in words[1:] if re.match(r"^-?[\d.]+$", word)]
+                    box = masters[name]["pins"].setdefault(pin, [float("inf"), float("inf"), -float("inf"),
+                                                                 -float("inf")])
+                    xs, ys = numbers[0::2], numbers[1::2]
+                    masters[name]["pins"][pin] = [min(box[0], *xs), min(box[1], *ys), max(box[2], *xs),
+                                                  max(box[3], *ys)]
+                elif name and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
                 elif words[0] == "END" and len(words) > 1 and words[1] == name:
                     name = None
     return masters
@@ -432,6 +457,92 @@ def check_chains(layout, masters, report):
     report.check(direct <= 16, "scan_en drives a buffer tree", f"{direct} loads on the port")
 
 
+def pin_place(component, masters, pin):
+    """Centre of a cell's pin in the die, in um."""
+    master, x, y, orient, _ = component
+    width, height = masters[master]["size"]
+    x0, y0, x1, y1 = masters[master]["pins"][pin]
+    px, py = (x0 + x1) / 2, (y0 + y1) / 2
+    inside = {
+        "N": (px, py), "S": (width - px, height - py), "FN": (width - px, py), "FS": (px, height - py),
+        "W": (height - py, px), "E": (py, width - px), "FW": (py, px), "FE": (height - py, width - px),
+    }[orient]
+    return x + inside[0], y + inside[1]
+
+
+def routed_length(wires, units):
+    """Length of a net's routed wires in um, from the DEF's points; vias, patches and virtual joins add none."""
+    length = 0.0
+    for path in re.split(r"\bNEW\b", wires):
+        tokens = re.findall(r"\(|\)|[^\s()]+", path)
+        previous = None
+        index = 0
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "RECT":
+                index = tokens.index(")", index) + 1
+                continue
+            if token == "VIRTUAL":
+                previous = None
+                index += 1
+                continue
+            if token == "(":
+                end = tokens.index(")", index)
+                values = tokens[index + 1:end]
+                x = previous[0] if values[0] == "*" and previous else float(values[0])
+                y = previous[1] if values[1] == "*" and previous else float(values[1])
+                if previous is not None:
+                    length += abs(x - previous[0]) + abs(y - previous[1])
+                previous = (x, y)
+                index = end + 1
+                continue
+            index += 1
+    return length / units
+
+
+def check_port_wires(layout, masters, routed, report):
+    """Wire between each pin and its first cell: routed length on the routed layout, else the distance from the pin
+    to the cell's pin on the placed one."""
+    source = routed or layout
+    kind = "routed wire" if routed else "distance on the placement"
+    netlist = {}
+    for net, connections in source.nets.items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                netlist[pin] = net
+    worst = {}
+    crowded = []
+    for name, (_, x, y, _) in sorted(source.pins.items()):
+        if not routed and name in CLOCKS:
+            continue
+        net = netlist.get(name)
+        cells = [(inst, pin) for inst, pin in source.nets.get(net, []) if inst != "PIN"]
+        if len(cells) != 1 or x is None:
+            crowded.append(f"{name} ({len(cells)} cells)")
+            continue
+        inst, pin = cells[0]
+        if routed:
+            if net not in source.routing:
+                crowded.append(f"{name} (no wires)")
+                continue
+            length = routed_length(source.routing[net], source.units)
+        else:
+            cell_x, cell_y = pin_place(source.components[inst], masters, pin)
+            length = abs(cell_x - x) + abs(cell_y - y)
+        edge = edge_of(source, x, y)
+        if edge not in worst or length > worst[edge][0]:
+            worst[edge] = (length, name, inst)
+    report.check(not crowded, "every port's net holds one cell",
+                 f"{len(crowded)}: " + ", ".join(crowded[:4]) if crowded else "")
+    if not worst:
+        report.check(False, f"pins within {PORT_WIRE:g} um of their first cells", "no port measured")
+        return
+    longest = max(worst.values())
+    edges = ", ".join(f"{edge} {worst[edge][0]:.2f}" for edge in ("west", "east", "north", "south") if edge in worst)
+    report.check(longest[0] <= PORT_WIRE, f"pins within {PORT_WIRE:g} um of their first cells ({kind})",
+                 f"longest {longest[0]:.2f} um, {longest[1]} to {longest[2]}; by edge {edges}")
+
+
 def check_layers(settings, routed, report):
     def level(layer):
         return int(layer.lstrip("M"))
@@ -451,7 +562,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", required=True, help="the flow's settings")
     parser.add_argument("--geometry", required=True, help="the floorplan's figures (JSON)")
-    parser.add_argument("--routed", help="routed DEF, for the layers of its signal wires")
+    parser.add_argument("--routed", help="routed DEF, for the layers of its signal wires and the wires at its pins")
     args = parser.parse_args()
 
     layout = read_def(args.def_file)
@@ -469,8 +580,11 @@ def main():
     check_chains(layout, masters, report)
     routed = None
     if args.routed:
+        check_port_wires(layout, masters, read_def(args.routed, keep_routing=True), report)
         with open(args.routed) as text:
             routed = text.read().split("\nNETS", 1)[-1]
+    else:
+        check_port_wires(layout, masters, None, report)
     check_layers(settings, routed, report)
 
     print("\n".join(report.lines))
