@@ -86,7 +86,7 @@ $(STAMPS)/cts: $(STAMPS)/place FORCE
 	@$(STAMP) $@ $(STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl
 
 $(STAMPS)/route: $(STAMPS)/cts FORCE
-	@$(STAMP) $@ $(STAMPS)/cts flow/route_layers.tcl tools/route_repair.tcl
+	@$(STAMP) $@ $(STAMPS)/cts flow/route_layers.tcl tools/route_repair.tcl flow/port_reference.tcl
 
 $(STAMPS)/final: $(STAMPS)/route FORCE
 	@$(STAMP) $@ $(STAMPS)/route flow/final_pre.tcl

@@ -51,17 +51,8 @@ if {[info exists ::env(KL_ECO_EDITS)] && $::env(KL_ECO_EDITS) ne ""} {
     detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
 }
 
-# Port budgets against the edited tree
-# The constraints saved with the database name the reference register that the clock tree step picked on
-# estimated wires. The edits above move clock arrivals, so the reference is picked again here, on the
-# extracted wires of the final tree, before any repair reads a port path.
-extract_parasitics {*}$::env(KL_EXTRACT_ARGS) -ext_model_file $::env(RCX_RULES)
-set ::clock_tree_built 1
-source $::env(KL_SDC_FILE)
-foreach clock {clk cfg_clk} {
-    set reference [lindex [at_mean_arrival $clock] end]
-    puts "eco: $clock port budgets from [get_full_name $reference]"
-}
+# Port budgets against the edited tree: the repair that follows picks the reference register again
+# (flow/port_reference.tcl)
 
 # Timing and limits on extracted parasitics, as after the flow's detailed route, with the ECO's setup margin
 set ::env(KL_SETUP_MARGIN) $::env(KL_ECO_SETUP_MARGIN)
