@@ -5,5 +5,6 @@ set setup_margin 0
 if {[info exists ::env(KL_SETUP_MARGIN)] && $::env(KL_SETUP_MARGIN) ne ""} {
     set setup_margin $::env(KL_SETUP_MARGIN)
 }
+source $::env(FLOW_DIR)/port_reference.tcl
 repair_routed_timing -setup_margin $setup_margin -hold_margin $::env(KL_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(RCX_RULES) -exact]
