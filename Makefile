@@ -80,7 +80,7 @@ $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
 	  flow/scan_swap.tcl flow/macro_place.tcl flow/pins.tcl flow/pdn.tcl FLOORPLAN_ARGS=$(FLOORPLAN_ARGS)
 
 $(STAMPS)/place: $(STAMPS)/floorplan FORCE
-	@$(STAMP) $@ $(STAMPS)/floorplan flow/scan_stitch.tcl flow/place_repair.tcl flow/port_buffers.tcl
+	@$(STAMP) $@ $(STAMPS)/floorplan flow/scan_stitch.tcl flow/place_repair.tcl flow/port_buffers.tcl flow/spare_cells.tcl
 
 $(STAMPS)/cts: $(STAMPS)/place FORCE
 	@$(STAMP) $@ $(STAMPS)/place flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl
@@ -268,17 +268,13 @@ $(HANDOFF_CHECKS): check-handoff-sdc-%: $(filter $(TIMER_LIBS)/%,$(foreach corne
 	  [ $$status = 0 ] && grep -q "^check-handoff-sdc: $$mode $$corner pass" $(BUILD)/checks/handoff_$*.log
 
 # Port timing of the Liberty views against the port budgets and sign-off's slacks, written to doc/port_timing.rst
-# from the functional mode's hand-off checks. The scan inputs reach their first registers over long wires, which a
-# view that ends at the pin can't time as flat timing does, so the page gives their gap instead of failing on it.
+# from the functional mode's hand-off checks. Every port's cell sits at its pin, so every row must agree with
+# sign-off within the tolerance.
 .PHONY: port-timing-table
-# The scan, pass-through and L1 inputs reach their input buffers over up to 16.5 fF of wire (f16), whose
-# resistance a view that ends at the pin can't show, so their rows may differ from sign-off's by more than the
-# tolerance. The page gives each gap.
-PORT_TABLE_ALLOW := "scan inputs" "pass-through inputs" "L1 request and return inputs"
 port-timing-table: $(foreach corner,slow typical fast,check-handoff-sdc-func-$(corner))
 	$(PYTHON_EXE) scripts/port_timing_table.py $(foreach corner,slow typical fast,--lib-$(corner) \
 	  $(HANDOFF)/kalimba_lod_$(corner).lib --check-$(corner) $(BUILD)/checks/handoff_func-$(corner).tsv) \
-	  --sdc $(HANDOFF)/kalimba_lod.func.sdc --allow $(PORT_TABLE_ALLOW) --command "make port-timing-table" \
+	  --sdc $(HANDOFF)/kalimba_lod.func.sdc --command "make port-timing-table" \
 	  --out doc/port_timing.rst
 
 # Equivalence of the layout's netlist with the RTL

@@ -47,7 +47,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# Setup repair after legalization, then legalization again
+# Setup repair after legalization, then port cells at their pins and spare-cell groups, then legalization again
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0

@@ -15,8 +15,9 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Port cells at their pins
+# Port cells at their pins, then spare-cell groups
 source $::env(FLOW_DIR)/port_buffers.tcl
+source $::env(FLOW_DIR)/spare_cells.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

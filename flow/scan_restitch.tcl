@@ -11,7 +11,7 @@ namespace eval restitch {
 }
 
 proc restitch::is_buffer {inst} {
-    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+    regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
 proc restitch::centre {inst} {
