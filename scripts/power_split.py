@@ -24,8 +24,9 @@ ROLES = [
     ("clock tree", re.compile(r"^(clkbuf_|sram_clock_buffer_)")),
     ("hold buffers", re.compile(r"^hold\d+$")),
     ("setup repair", re.compile(r"^(rebuffer|remap)\d+$")),
-    ("port buffers", re.compile(r"^(input|output)\d+$")),
-    ("slew and load repair", re.compile(r"^load_slew\d+$")),
+    ("port buffers", re.compile(r"^((input|output)\d+|port_(branch|buffer)_\w+)$")),
+    ("slew and load repair", re.compile(r"^(load_slew|wire)\d+$")),
+    ("spare cells", re.compile(r"^spare_\d+_\d+_\w+$")),
     ("scan enable tree", re.compile(r"^scan_en_tree_")),
 ]
 SYNTHESIZED = re.compile(r"^(_\d+_|clockgate\$_\d+|kalimba_lod_\d+|u_\w+\..*)$")
@@ -470,6 +471,8 @@ def analyse(arguments):
             return "clock tree buffers" if not CLOCK_GATE.match(function) else "clock gates"
         if FLOP.match(function):
             return "registers"
+        if role(name) == "spare cells":
+            return "spare cells"
         if TIE.match(function):
             return "tie cells"
         label = role(name)
@@ -483,7 +486,7 @@ def analyse(arguments):
 
     group_order = ["SRAMs", "SRAMs, the specification's figure", "clock tree buffers", "clock gates", "register clock pins", "register data and state",
                    "combinational logic", "inverters behind register outputs", "hold buffers", "setup repair",
-                   "port buffers", "slew and load repair", "scan enable tree", "tie cells"]
+                   "port buffers", "slew and load repair", "scan enable tree", "tie cells", "spare cells"]
     groups = {label: [0, 0.0, 0.0, 0.0] for label in group_order}
     unit_power = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0, 0.0])
     group_of = {}
@@ -556,6 +559,8 @@ def analyse(arguments):
             return "clock tree buffers and inverters"
         if label == "tie cells":
             return "tie cells"
+        if label == "spare cells":
+            return "spare cells"
         if label == "setup repair":
             if BUFFER.match(function):
                 return "setup repair buffers"
@@ -577,7 +582,7 @@ def analyse(arguments):
     kind_order = ["flip-flops", "clock gates", "inverters behind register outputs", "other inverters",
                   "other buffers", "clock tree buffers and inverters", "hold buffers", "setup repair buffers",
                   "setup repair inverters", "setup repair, remapped logic", "port buffers",
-                  "slew and load repair buffers", "scan enable tree buffers", "other logic", "tie cells"]
+                  "slew and load repair buffers", "scan enable tree buffers", "other logic", "tie cells", "spare cells"]
     kinds = collections.Counter()
     kinds_by_unit = collections.defaultdict(collections.Counter)
     standard = [name for name in instances if not MACRO.match(master_of(name))]
@@ -675,6 +680,7 @@ def analyse(arguments):
         "kinds": {kind: kinds[kind] for kind in kind_order},
         "kinds_by_unit": {name: dict(counts) for name, counts in sorted(kinds_by_unit.items())},
         "standard_cells": len(standard),
+        "standard_cells_without_spares": len(standard) - kinds["spare cells"],
         "physical_cells": len(physical),
         "macros": sum(1 for name in instances if MACRO.match(master_of(name))),
         "inverters_behind_registers": len(behind_flop),
@@ -767,7 +773,8 @@ def main():
     with open(arguments.json, "w") as out:
         json.dump(summary, out, indent=1)
     write_rst(summary, arguments.rst)
-    print(f"power-split: {summary['standard_cells']} standard cells, "
+    print(f"power-split: {summary['standard_cells']} standard cells ({summary['standard_cells_without_spares']} without "
+          f"spare cells), "
           f"{summary['checks']['power_mw']['table']:.2f} mW, sums agree with the report")
     return 0
 
