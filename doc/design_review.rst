@@ -5,7 +5,8 @@ The plan was reviewed before design work by three reviewers who had no part in i
 requirements and the plan. Each worked concrete cases through it, one looking at ordinary operation, one at limits
 and mode changes, and one at budgets. The table keeps every fault they could show, with the fix now in the plan
 (:doc:`plan`) and what covers it. A case found by two reviewers is one row. DR-12 to DR-16 came from a second
-reading of the plan against the requirements, after the RTL existed.
+reading of the plan against the requirements, after the RTL existed, and DR-17 to DR-20 from the review of the
+plan of release 1.1 (:doc:`../runs/plan_1_1`).
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +123,38 @@ reading of the plan against the requirements, after the RTL existed.
      - The ``clk`` side keeps a pending invalidation but forgets its acknowledge once the synchronized request
        falls, and performs the next request as a new access after the invalidation.
      - bench ``directed`` (``cfg_rst_n`` during a held invalidation)
+   * - DR-17
+     - A spare group holds a flip-flop with its clock and data tied. Present at the scan stitch, it stops the flow,
+       since it is clocked by neither ``clk`` nor ``cfg_clk``. Added after the stitch, it is a register on no chain
+       and with no clock, which the floorplan and scan check, the sign-off's ``constrained`` check and the
+       equivalence check all reject.
+     - high
+     - Spare groups hold no flip-flops, only combinational gates with their inputs on tie cells.
+     - floorplan and scan check, sign-off ``constrained`` and ``equiv`` on the 1.1 layout
+   * - DR-18
+     - Of 1.0's 107.5 mW of SRAM power, 44.0 mW is the specification's fixed figure and about 60.7 mW the kit
+       view's clock-pin energy, charged at every edge whatever the chip enable. A saving planned from SRAM enables
+       is not there.
+     - high
+     - The power target is set on the standard cells (90.3 mW in 1.0), and SRAM enables and clock pins are left
+       alone.
+     - power split of f16 (:doc:`../runs/power_split`)
+   * - DR-19
+     - The power check's workload, window and mode were set outside the locked limits. A window over the stall
+       phases, or another run as the workload, would report less power with no change to the design, and the
+       static-drop limit rests on that power.
+     - medium
+     - The locked limits fix the workload run (``test=workload``) and the ``func`` mode, the project's
+       configuration sets no window, and the testbench and its cases are locked.
+     - sign-off ``lock``, and the comparison of 1.0 and 1.1 on the same workload (:doc:`../runs/release_1_1`)
+   * - DR-20
+     - A missed job target kept in ``signoff/pending`` blocks the release run, which allows nothing open. A met
+       one moves power and cells by more than 2%, and the release run's ``record`` check then fails against 1.0's
+       ``runs/signoff.csv``.
+     - medium
+     - A missed job target is stated in the release notes and the README, not as a sign-off item.
+       ``runs/signoff.csv`` is recorded again from the 1.1 layout's whole sign-off before the release run.
+     - release run of 1.1 from a fresh clone (:doc:`release`)
 
 The reviewers also corrected the reach budget of the freeze wires. Counting the scan flop's clock to output, the
 clock gate's enable setup and the gate's earlier clock, about 430 ps are left against about 335 ps needed. The placed

@@ -3,15 +3,15 @@ Integration notes
 
 Kalimba-LOD is delivered as one hard macro, ``kalimba_lod``, one for each ray-tracing core. This page lists what the
 chip needs to know to place it, connect it, power it and time it. The ports and their behaviour are specified in
-:doc:`interface`, and the physical plan in :doc:`plan`. Every figure below is from layout f16, the layout of release
-1.0 (:doc:`release`), and from its whole sign-off run unless another run is named.
+:doc:`interface`, and the physical plan in :doc:`plan`. Every figure below is from layout f17, the layout of release
+1.1 (:doc:`release`), and from its whole sign-off run unless another run is named.
 
 Views
 -----
 
 ``make views`` writes the hand-off views into ``build/kalimba_lod/views/``. LEF, Liberty and constraints begin with
-a line that names the last commit of the sources that the layout is built from. For release 1.0 that is commit
-9fd31ca, and the LEF, Liberty and constraint files of that build are committed in ``views/``.
+a line that names the last commit of the sources that the layout is built from. For release 1.1 that is commit
+faaaa83, and the LEF, Liberty and constraint files of that build are committed in ``views/``.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +64,7 @@ the 5% derates of the constraints. The parasitics are extracted from the layout'
 The two constraint files stand alone: plain SDC with the clocks, case analysis, derates, driver and load, port
 delays and exceptions, each exception with its reason as a comment. Port delays count from one reference register
 of each clock, whose arrival is nearest the mean of the clock's registers at every corner
-(``u_node_pipe.g_group[6].data_b[6]`` for ``clk`` and ``u_regs.data_in[0]`` for ``cfg_clk`` on f16).
+(``u_decoder.g_context[1].u_context.buffer[20]`` for ``clk`` and ``u_regs.reg_rdata[21]`` for ``cfg_clk`` on f17).
 ``make check-handoff-sdc`` reads each file in a fresh OpenSTA session with the handed-over netlist and parasitics,
 fails on any object that it cannot find, and compares each interface's worst port slack with sign-off's
 (:doc:`../runs/handoff_views`). Timing of
@@ -86,23 +86,25 @@ macro has 2,500 signal pins, every one on its interface's edge:
    * - west
      - hit link, pass-through in
      - 771
-     - 441 on M4, 330 on M6
+     - 452 on M4, 319 on M6
    * - east
      - intersection link, pass-through out
      - 1,027
-     - 584 on M4, 443 on M6
+     - 585 on M4, 442 on M6
    * - north
      - L1 request and return
      - 561
-     - 338 on M5, 223 on M7
+     - 321 on M5, 240 on M7
    * - south
      - register port, clocks, resets, scan
      - 141
-     - 83 on M5, 58 on M7
+     - 88 on M5, 53 on M7
 
 The pass-through pins take the lowest part of the west and east edges, so that traversal's bus can cross the macro
 in a straight line. ``clk`` enters at the middle of the south edge. The macro routes signals on M2 to M7, and M8 and
-M9 carry only its power grid. The pin counts were read from f16's DEF.
+M9 carry only its power grid. The pin counts were read from f17's DEF. Every port's first cell (its buffer, or the
+tie cell of a constant output) stands at the site nearest its pin, so the wire from a pin into the macro is at most
+3.1 um long, and the Liberty views time the ports as flat timing does.
 
 Power
 -----
@@ -111,12 +113,13 @@ Power
 192.249 um. The first ``VSS`` strap starts at x = 4.28 um and the first ``VDD`` strap at x = 6.88 um, and the pairs
 repeat every 21.6 um. The chip's grid must connect to these straps.
 
-Power at the workload is 197.9 mW at TT (the testbench's workload run, ``clk`` at 709 ps, functional mode, with every
-pin's activity from simulation of the final netlist). Of that, 107.5 mW is the SRAMs' and 36.6 mW the clock's, and
-2.27 mW is leakage. The SRAM figures come from the kit's typical-only SRAM views and are estimates.
+Power at the workload is 179.4 mW at TT (the testbench's workload run, ``clk`` at 709 ps, functional mode, over the
+whole run, with every pin's activity from simulation of the final netlist). Of that, 107.4 mW is the SRAMs', 72.0 mW
+the standard cells' and 34.2 mW the clock network's, and 2.26 mW is leakage. The SRAM figures come from the kit's
+typical-only SRAM views and are estimates.
 
 The static drop inside the macro, with the specification's SRAM powers (3.5 mW a 256x128, 2 mW a 256x64) and the
-supplies ideal at the M9 pins, is 2.870% on ``VDD`` (20.1 mV) and 2.884% on ``VSS`` (20.2 mV), against the 3% limit.
+supplies ideal at the M9 pins, is 2.863% on ``VDD`` (20.0 mV) and 2.825% on ``VSS`` (19.8 mV), against the 3% limit.
 The chip grid's own drop from the bumps to these pins adds to it, so the chip must budget the two together.
 
 Clocks and resets
@@ -134,15 +137,16 @@ pin, is:
      - TT
      - FF
    * - ``clk``
-     - 322.6 ps
-     - 246.0 ps
-     - 202.2 ps
+     - 324.1 ps
+     - 248.1 ps
+     - 204.6 ps
    * - ``cfg_clk``
-     - 243.6 ps
-     - 179.4 ps
-     - 142.4 ps
+     - 128.4 ps
+     - 97.1 ps
+     - 79.5 ps
 
-The port registers lie within 20.0 ps of that mean at SS (the limit is 35.5 ps).
+The port registers lie within 13.0 ps of that mean at SS (the limit is 35.5 ps). The ``cfg_clk`` tree has four
+levels on f17 against seven on f16, which took 115 ps off that clock's insertion at SS.
 
 Each reset is asynchronous at the pin and synchronized inside, so the chip can drive it from any source. ``rst_n``
 must stay low for at least 16 ``clk`` cycles and ``cfg_rst_n`` for at least 8 ``cfg_clk`` cycles, with both clocks
@@ -177,7 +181,7 @@ Every input lands in a register and every output leaves one, with no logic in be
    * - every port in the shift mode
      - 4 ns
 
-The tables below are generated from the Liberty views and the check of the hand-off constraints of f16. They give
+The tables below are generated from the Liberty views and the check of the hand-off constraints of f17. They give
 the block's own share of each budget as the views state it, and the slack that the views imply beside sign-off's.
 
 .. include:: port_timing.rst
@@ -191,3 +195,68 @@ ASAP7 scan flop has only an inverting output, so a chain may invert the data tha
 are ordered by location and again by clock-tree leaf after the tree is built, so patterns must take the chain
 order and polarity from the netlist that is handed over (``kalimba_lod.v``), not from an earlier one. The project's
 scan shift check traces every chain in that netlist and shifts a pattern through it in simulation.
+
+Spare cells
+-----------
+
+The macro carries spare gates, so that a later functional fix can be made in the metal layers alone. They stand in
+groups on a regular grid with a pitch of 16.2 um in both directions (300 sites by 60 rows), laid over the core from
+its south-west corner, so that the point of grid row r and column c lies at x = 9.18 + 16.2 c um and y = 9.18 + 16.2 r
+um. A group is put on the row under its point, moved along that row by at most a quarter of the pitch where the row
+ends at an SRAM's halo, and then legalized with the other cells. Points on an SRAM or its 2 um halo, and points in the
+register regions of the pass-through stages and of the output register, take no group.
+
+Each group holds the cells below, all at the regular threshold, which leaks least of the three that the layout uses,
+and in the smallest sizes that the layout may use. The kit has no multiplexer cell, so the group's 2:1 multiplexer is
+an AO22 with an inverter of its own on the select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Function
+   * - ``spare_R_C_inv``
+     - ``INVx1_ASAP7_75t_R``
+     - inverter
+   * - ``spare_R_C_buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - buffer
+   * - ``spare_R_C_nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - two-input NAND
+   * - ``spare_R_C_nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - two-input NOR
+   * - ``spare_R_C_aoi21``
+     - ``AOI21x1_ASAP7_75t_R``
+     - AND-OR-invert, not ((A1 and A2) or B)
+   * - ``spare_R_C_oai21``
+     - ``OAI21x1_ASAP7_75t_R``
+     - OR-AND-invert, not ((A1 or A2) and B)
+   * - ``spare_R_C_mux``
+     - ``AO22x1_ASAP7_75t_R``
+     - multiplexer, (A1 and A2) or (B1 and B2), with the select on A1 and its inverse on B1
+   * - ``spare_R_C_mux_select``
+     - ``INVx1_ASAP7_75t_R``
+     - inverse of the multiplexer's select
+   * - ``spare_R_C_tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - holds every input of the group low
+
+R and C are the group's grid row and column, counted from 0 at the south-west corner. Every input of a group is tied
+low through the group's own tie cell, on the net ``spare_R_C_low``, and every output is left unconnected. A fix takes
+the inputs of the gates that it uses off that net. The layout flow adds the groups to the legalized placement, after
+its setup repair, and marks the cells and their tie nets dont_touch, so that later timing repair, resizing and buffer
+removal keep them.
+
+On the outline of release 1.1, 158 of the grid's 228 points (12 rows by 19 columns) take a group, which gives
+1,264 spare gates and 158 tie cells. We chose the pitch for about 1% of the placed cells: 1% of the 128,000 cells
+that release 1.1 aims at is 1,280 gates, or 160 groups of eight. In layout f17 all 1,422 cells are in the final
+database and netlist, with their tie nets routed, and the origin of every spare cell lies within 7.8 um of its
+group's grid point.
+
+Spare groups hold no flip-flops. A spare flip-flop would have its clock and data tied, so it would be a register that
+neither ``clk`` nor ``cfg_clk`` clocks and that lies on no scan chain. The scan stitching and the floorplan and scan
+check reject such a register, sign-off's timing check finds it unclocked, and the equivalence check meets a register
+that the RTL lacks. A fix that needs a new register therefore needs new base layers too.

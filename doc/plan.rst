@@ -281,15 +281,23 @@ the planned size is now the one measured there:
    * - Size at 6 lanes
      - Cells
      - Run
-   * - synthesized, SRAMs aside
+   * - synthesized, SRAMs aside, release 1.0
      - 107,630, of them 28,739 registers
      - synthesis of run f14 (commit 88a68ad)
-   * - placed after routing and the ECO round, without taps, fill, decaps and SRAMs
+   * - placed after routing and the ECO round, without taps, fill, decaps and SRAMs, release 1.0
      - 139,936
      - f14
+   * - synthesized, SRAMs aside, release 1.1
+     - 92,894, of them 28,740 registers
+     - synthesis of run f17
+   * - placed after routing and the ECO round, without spare cells, taps, fill, decaps and SRAMs, release 1.1
+     - 120,252, and 1,422 spare cells
+     - f17
 
-The synthesized count sits just under the sign-off's capacity on this machine, about 110,000 synthesized cells in
-one level on ASAP7. Every later change must stay under it, since the design has no partition to move cells into.
+The synthesized count of release 1.0 sat just under the sign-off's capacity on this machine, about 110,000
+synthesized cells in one level on ASAP7. Every later change must stay under it, since the design has no partition
+to move cells into. Release 1.1 put the decoder's registers behind clock gates, which took their hold
+multiplexers out of the netlist, and leaves about 17,000 cells of room (:doc:`../runs/power_and_cells`).
 
 The cells go mostly to storage. Of the 107,630 synthesized cells, 28,739 are flops, 21,916 inverters (most of them
 behind the flops, whose kit cells have only an inverted output), 2,278 clock gates, 280 buffers, 132 tie cells and

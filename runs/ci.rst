@@ -38,5 +38,10 @@ the rest a few minutes.
      - release 1.0: views, the ECO round's reference, the bench's counts
      - 17 minutes
      - empty HOME, beside the release run; gave f16's routed figures
+   * - b79aa08
+     - release 1.1's layout f17: gated decoder, clock gates among their registers, port cells at their pins,
+       spare cells, equivalence in two proofs
+     - 23 minutes
+     - empty HOME, beside f17's whole sign-off; gave f17's routed figures (121,674 cells, +10.6 ps setup)
 
 The figures of later runs are in the runs table (:doc:`runs`) and in the record of the release layout's sign-off (:doc:`signoff_f16`).

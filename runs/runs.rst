@@ -281,6 +281,42 @@ use placement-estimated wires, routed figures extracted parasitics. Area is stan
      - 0
      - 139,932
      - 21,722, 66.7%
+   * - :doc:`power_and_cells` v12 (decoder gated, the tree builder's own copies of clock gates)
+     - GDS and ECO; clock-tree check and sign-off slack failed
+     - +17.6 placed, +0.5 routed, -18.5 after the ECO
+     - -0.959 after the ECO
+     - +7.5 / +0.2
+     - 149,487 in the first pass, none short at the end
+     - 0
+     - 127,242
+     - 21,025, 65.5%
+   * - :doc:`power_and_cells` v13 (v12 with each clock gate copied for every cluster of its registers)
+     - GDS and ECO, own clock-tree check, sign-off slack, electrical and power
+     - +17.6 placed, +16.3 routed, +10.3 after the ECO
+     - 0
+     - +17.7 / +6.1
+     - 112,150 in the first pass, none short at the end
+     - 0
+     - 120,567
+     - 20,664, 64.9%
+   * - :doc:`power_and_cells` v14 (v13 with the port cells at their pins)
+     - GDS and ECO, own clock-tree and floorplan checks
+     - -14.6 placed, +16.1 after the ECO
+     - 0
+     - +17.9 / +6.2
+     - 106,541 in the first pass, none short at the end
+     - 0
+     - 120,563
+     - 20,662, 64.9%
+   * - :doc:`power_and_cells` f17 (v14 with spare cells and the route stage's port reference), release 1.1
+     - GDS and ECO, views, whole sign-off, own checks
+     - -14.6 placed, +10.6 routed, +11.3 after the ECO
+     - 0
+     - +23.7 / +8.4
+     - 111,855 in the first pass, none short at the end
+     - 0
+     - 120,252 and 1,422 spare cells
+     - 20,722, 65.0%
    * - :doc:`lane_cost` l7, l8 (frozen RTL at 7 and 8 lanes)
      - synthesis
      - --
@@ -296,4 +332,6 @@ planned 82,000, in :doc:`cell_count`. The variants v1 to v7 that decided what we
 :doc:`cell_reduction`, and the whole sign-off of f14 in :doc:`signoff_f14`. The decoder's clock gates, tried in v8
 to v11 and f15 and dropped, are in :doc:`decoder_gating`. f16, the layout of release 1.0, is recorded in
 :doc:`eco_reference` and :doc:`signoff_f16`, its two netlist results in :doc:`netlist_results`, its hand-off
-views against sign-off in :doc:`handoff_views`, and the CI runs in :doc:`ci`.
+views against sign-off in :doc:`handoff_views`, and the CI runs in :doc:`ci`. Release 1.1's power and cell
+measures, split from f16 in :doc:`power_split` and planned in :doc:`plan_1_1`, were tried in v12 to v14 and f17
+(:doc:`power_and_cells`), and f17's whole sign-off is in :doc:`signoff_f17`.

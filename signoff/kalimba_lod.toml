@@ -100,7 +100,7 @@ names = [
 ]
 reason = "bits 63:51 and 511:427 of a row beat are zero by the beat format"
 
-# Views of release 1.0, committed, against those that make views has just built from the same layout
+# Views of the current release, committed, against those that make views has just built from the same layout
 [[rebuilt]]
 committed = "views/kalimba_lod.lef"
 built = "$build/views/kalimba_lod.lef"
