@@ -44,8 +44,8 @@ variables, so that they can be pointed at any netlist, layout, parasitics or con
      - the handed-over netlist, parasitics and SDC of the mode, the kit's Liberty of the corner, and the timing
        folder of the sign-off run on the same layout
      - the SDC names an object that the netlist lacks or reads with any message, a loaded net has no parasitics,
-       the constraints as read differ from sign-off's apart from the reference registers, a port is in no
-       interface, or an interface's worst port slack is more than 1 ps from sign-off's
+       the commands as read differ from sign-off's as sets (apart from the reference registers) or set one thing
+       twice, a port is in no interface, or an interface's worst port slack is more than 1 ps from sign-off's
 
 The two simulations run in the four-state simulator named in ``tools/checks.mk``. The kit ships cell Verilog for
 its RVT cells only, so each check writes, in its run folder, a model file of the cells that the design uses,
@@ -377,6 +377,17 @@ netlist for the unpatched run. Each patch made the check fail:
 The index patches were run on the RTL only (``scripts/check_freeze.py`` with ``--rtl`` and ``--patch``). The
 bench stops its traffic after 20 failures, so a patched run is short. The netlist run of the signed-off design
 passes, so the failures of ``late-freeze`` come from the patch.
+
+Floorplan and scan
+------------------
+
+``scripts/check_floorplan.py`` (``make check-floorplan``, in CI and ahead of ``make signoff``) holds the placed
+design and the flow's settings to the floorplan and scan targets: outline, utilization, SRAM places and keep-outs,
+pin edges and layers, the clock's entry, routing layers, and the scan chains. Since release 1.1 it also requires one
+cell on each port's net and gives the longest wire from a pin to that cell, which it reads from the routed DEF when
+there is one. It fails above 8 um. That is about 1.4 fF and 0.3 kohm with the vias down to M1, which keeps a Liberty
+view's port timing within 1 ps of flat timing, where f16's 80 um behind ``scan_in[16]`` made a gap of 10.2 ps. On
+f16's DEF it fails at 166.3 um (``scan_out[30]``), and on f17's it passes at 3.1 um.
 
 Running the checks
 ------------------
