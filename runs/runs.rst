@@ -317,6 +317,15 @@ use placement-estimated wires, routed figures extracted parasitics. Area is stan
      - 0
      - 120,252 and 1,422 spare cells
      - 20,722, 65.0%
+   * - :doc:`signoff_f17` f17 rebuilt by ``make signoff`` with the release bars from a clean clone of 171f6ed
+     - GDS and ECO, views, whole sign-off with ``--release``, own checks
+     - as f17, ECO DEF identical
+     - 0
+     - as f17
+     - as f17
+     - 0
+     - 121,674
+     - 20,722, 65.0%
    * - :doc:`lane_cost` l7, l8 (frozen RTL at 7 and 8 lanes)
      - synthesis
      - --

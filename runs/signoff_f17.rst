@@ -88,8 +88,25 @@ both modes and three corners, gave every interface's port slack within 1 ps of t
 port's cell at its pin, each of its rows agrees with this run's slack within 1.0 ps, where f16's scan, pass-through
 and L1 inputs differed by up to 10.2 ps, and the page allows no row by name.
 
+Release run from a clean clone
+------------------------------
+
+Commit 171f6ed, release 1.1, was cloned into a fresh folder with an empty build folder, and
+``make signoff SIGNOFF_ARGS=--release NUM_CORES=8`` ran there. It rebuilt everything from the RTL (synthesis, the
+flow, the ECO round, the views, the picture, the floorplan check and equivalence), ran the whole sign-off with the
+release bars, which allow nothing open, and then the project's own checks::
+
+    SIGNOFF PASS kalimba_lod: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The own checks then passed, as on the working copy: the scan shift through all 32 chains, no control output unknown
+after reset, 10.30% SLVT, the clock trees at SS and FF in both modes, the freeze on the RTL and the synthesized
+netlist, the floorplan and scan items, both equivalence proofs, and the hand-off constraints read alone in all six
+sessions, each within 1 ps of this run's port slack. The whole run took 105 minutes, 85 of them in the
+sign-off command. The ECO layout's DEF equals f17's apart from its header lines, and the netlist equals it byte for
+byte. The six committed views equalled the rebuilt ones (``rebuilt``), and every figure lay within 2% of
+``runs/signoff.csv`` (``record``).
+
 What was not run
 ----------------
 
-The spare cells were not exercised by any fix. The release run from a clean clone of the release commit is recorded
-in the release notes.
+The spare cells were not exercised by any fix.
