@@ -134,22 +134,22 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final | $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(call STAGE_REPORT,6_final)
 
-# ECO round on the final database, with the edits of ECO_EDITS (the clock buffers that the routed tree needs
-# larger by default). Its filled database starts the flow variant eco, whose final report, DEF, netlist,
-# parasitics and GDS the flow writes as for the base layout.
-ECO_EDITS ?= flow/eco_clock_slew.tcl
+# ECO round on the final database, with the edits of ECO_EDITS (by default the clock buffers that the routed tree
+# needs larger, then the hold buffers that the routed layout no longer needs). Its filled database starts the
+# flow variant eco, whose final report, DEF, netlist, parasitics and GDS the flow writes as for the base layout.
+ECO_EDITS ?= flow/eco_clock_slew.tcl flow/eco_hold_recovery.tcl
 # Sign-off read 2 to 4 ps less setup slack than the flow's extraction (run f3), so the round aims 10 ps above 0
 export KL_ECO_SETUP_MARGIN ?= 10
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/kalimba_lod/eco
 $(STAMPS)/eco: $(STAMPS)/final FORCE
-	@$(STAMP) $@ $(STAMPS)/final flow/eco.tcl flow/port_slack.tcl $(ECO_EDITS) ECO_EDITS=$(ECO_EDITS) \
+	@$(STAMP) $@ $(STAMPS)/final flow/eco.tcl flow/port_slack.tcl $(ECO_EDITS) ECO_EDITS='$(ECO_EDITS)' \
 	  KL_ECO_SETUP_MARGIN=$(KL_ECO_SETUP_MARGIN) KL_EXTRACT_ARGS='$(KL_EXTRACT_ARGS)'
 
 eco: $(BUILD)/eco.gds
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco | $(RESULTS)/6_final.odb
 	rm -rf $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco KL_ECO_RESULTS=$(ECO_RESULTS) \
-	  KL_ECO_EDITS=$(if $(ECO_EDITS),$(abspath $(ECO_EDITS))) > $(BUILD)/eco.log 2>&1
+	  KL_ECO_EDITS='$(if $(ECO_EDITS),$(abspath $(ECO_EDITS)))' > $(BUILD)/eco.log 2>&1
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 $(BUILD)/eco.gds: $(ECO_RESULTS)/6_1_fill.odb

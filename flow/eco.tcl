@@ -1,7 +1,7 @@
 # ECO round on the final database: edits, then repair of timing and limits on extracted parasitics, each
 # round routed and judged before it is kept
 #
-# KL_ECO_EDITS names a script of edits (cells added, resized or rewired); their nets lose their wires and are
+# KL_ECO_EDITS names scripts of edits (cells added, resized or rewired); their nets lose their wires and are
 # routed again, the rest stay. The result is the filled database of the ECO's own flow variant
 # (KL_ECO_RESULTS), whose final report, netlist, parasitics and GDS the flow then writes as for any layout.
 
@@ -30,7 +30,9 @@ remove_fillers
 if {[info exists ::env(KL_ECO_EDITS)] && $::env(KL_ECO_EDITS) ne ""} {
     set signatures_before [net_signatures $block]
     global_route -start_incremental
-    source $::env(KL_ECO_EDITS)
+    foreach edits $::env(KL_ECO_EDITS) {
+        source $edits
+    }
     detailed_placement
     check_placement -verbose
 
