@@ -387,7 +387,7 @@ pin edges and layers, the clock's entry, routing layers, and the scan chains. Si
 cell on each port's net and gives the longest wire from a pin to that cell, which it reads from the routed DEF when
 there is one. It fails above 8 um. That is about 1.4 fF and 0.3 kohm with the vias down to M1, which keeps a Liberty
 view's port timing within 1 ps of flat timing, where f16's 80 um behind ``scan_in[16]`` made a gap of 10.2 ps. On
-f16's DEF it fails at 166.3 um (``scan_out[30]``), and on f17's it passes at 3.1 um.
+f16's DEF it fails at 166.3 um (``scan_out[30]``), and on f17's and f18's it passes at 3.1 um.
 
 Running the checks
 ------------------

@@ -3,7 +3,7 @@ Integration notes
 
 Kalimba-LOD is delivered as one hard macro, ``kalimba_lod``, one for each ray-tracing core. This page lists what the
 chip needs to know to place it, connect it, power it and time it. The ports and their behaviour are specified in
-:doc:`interface`, and the physical plan in :doc:`plan`. Every figure below is from layout f17, the layout of release
+:doc:`interface`, and the physical plan in :doc:`plan`. Every figure below is from layout f18, the layout of release
 1.1 (:doc:`release`), and from its whole sign-off run unless another run is named.
 
 Views
@@ -11,7 +11,7 @@ Views
 
 ``make views`` writes the hand-off views into ``build/kalimba_lod/views/``. LEF, Liberty and constraints begin with
 a line that names the last commit of the sources that the layout is built from. For release 1.1 that is commit
-faaaa83, and the LEF, Liberty and constraint files of that build are committed in ``views/``.
+9347383, and the LEF, Liberty and constraint files of that build are committed in ``views/``.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +64,7 @@ the 5% derates of the constraints. The parasitics are extracted from the layout'
 The two constraint files stand alone: plain SDC with the clocks, case analysis, derates, driver and load, port
 delays and exceptions, each exception with its reason as a comment. Port delays count from one reference register
 of each clock, whose arrival is nearest the mean of the clock's registers at every corner
-(``u_decoder.g_context[1].u_context.buffer[20]`` for ``clk`` and ``u_regs.reg_rdata[21]`` for ``cfg_clk`` on f17).
+(``u_decoder.g_context[1].u_context.buffer[20]`` for ``clk`` and ``u_regs.reg_rdata[21]`` for ``cfg_clk`` on f18).
 ``make check-handoff-sdc`` reads each file in a fresh OpenSTA session with the handed-over netlist and parasitics,
 fails on any object that it cannot find, and compares each interface's worst port slack with sign-off's
 (:doc:`../runs/handoff_views`). Timing of
@@ -102,7 +102,7 @@ macro has 2,500 signal pins, every one on its interface's edge:
 
 The pass-through pins take the lowest part of the west and east edges, so that traversal's bus can cross the macro
 in a straight line. ``clk`` enters at the middle of the south edge. The macro routes signals on M2 to M7, and M8 and
-M9 carry only its power grid. The pin counts were read from f17's DEF. Every port's first cell (its buffer, or the
+M9 carry only its power grid. The pin counts were read from f18's DEF. Every port's first cell (its buffer, or the
 tie cell of a constant output) stands at the site nearest its pin, so the wire from a pin into the macro is at most
 3.1 um long, and the Liberty views time the ports as flat timing does.
 
@@ -137,16 +137,16 @@ pin, is:
      - TT
      - FF
    * - ``clk``
-     - 324.1 ps
-     - 248.1 ps
-     - 204.6 ps
+     - 324.2 ps
+     - 248.2 ps
+     - 204.7 ps
    * - ``cfg_clk``
      - 128.4 ps
      - 97.1 ps
      - 79.5 ps
 
-The port registers lie within 13.0 ps of that mean at SS (the limit is 35.5 ps). The ``cfg_clk`` tree has four
-levels on f17 against seven on f16, which took 115 ps off that clock's insertion at SS.
+The port registers lie within 12.8 ps of that mean at SS (the limit is 35.5 ps). The ``cfg_clk`` tree has four
+levels on f18 against seven on f16, which took 115 ps off that clock's insertion at SS.
 
 Each reset is asynchronous at the pin and synchronized inside, so the chip can drive it from any source. ``rst_n``
 must stay low for at least 16 ``clk`` cycles and ``cfg_rst_n`` for at least 8 ``cfg_clk`` cycles, with both clocks
@@ -181,7 +181,7 @@ Every input lands in a register and every output leaves one, with no logic in be
    * - every port in the shift mode
      - 4 ns
 
-The tables below are generated from the Liberty views and the check of the hand-off constraints of f17. They give
+The tables below are generated from the Liberty views and the check of the hand-off constraints of f18. They give
 the block's own share of each budget as the views state it, and the slack that the views imply beside sign-off's.
 
 .. include:: port_timing.rst
@@ -252,7 +252,7 @@ removal keep them.
 
 On the outline of release 1.1, 158 of the grid's 228 points (12 rows by 19 columns) take a group, which gives
 1,264 spare gates and 158 tie cells. We chose the pitch for about 1% of the placed cells: 1% of the 128,000 cells
-that release 1.1 aims at is 1,280 gates, or 160 groups of eight. In layout f17 all 1,422 cells are in the final
+that release 1.1 aims at is 1,280 gates, or 160 groups of eight. In layout f18 all 1,422 cells are in the final
 database and netlist, with their tie nets routed, and the origin of every spare cell lies within 7.8 um of its
 group's grid point.
 

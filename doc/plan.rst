@@ -289,10 +289,10 @@ the planned size is now the one measured there:
      - f14
    * - synthesized, SRAMs aside, release 1.1
      - 92,894, of them 28,740 registers
-     - synthesis of run f17
+     - synthesis of runs f17 and f18
    * - placed after routing and the ECO round, without spare cells, taps, fill, decaps and SRAMs, release 1.1
-     - 120,252, and 1,422 spare cells
-     - f17
+     - 119,090, and 1,422 spare cells
+     - f18
 
 The synthesized count of release 1.0 sat just under the sign-off's capacity on this machine, about 110,000
 synthesized cells in one level on ASAP7. Every later change must stay under it, since the design has no partition

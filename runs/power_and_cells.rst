@@ -193,4 +193,5 @@ What was not done
 
 Only v13 and f17 got sign-off's power check. v14's power was not measured, since it differs from v13 only in
 where the port cells stand. The hold margin of the repairs and the setup repair's own choices were left as in
-release 1.0.
+release 1.0. The hold buffers were taken up afterwards in v15, v16 and f18 (:doc:`hold_recovery`), and f18, which
+removes the surplus ones in the ECO round, became release 1.1's layout.

@@ -1,12 +1,15 @@
-Release 1.0 against release 1.1 (f16 and f17)
-=============================================
+Release 1.0 against release 1.1 (f16, f17 and f18)
+==================================================
 
 Release 1.1 keeps release 1.0's ports, pins, outline, clocks, modes and function at the ports, and changes the
-decoder's clock gating, the clock tree, the hold cells, the port cells and the spare cells (:doc:`power_and_cells`).
-This record compares the two layouts figure by figure: f16 from its whole sign-off run (:doc:`signoff_f16`) and f17
-from its own (:doc:`signoff_f17`). Both power figures come from the same workload, the testbench's ``test=workload``
-run in the functional mode over its whole length, which the locked limits now fix, and were split by
-``scripts/power_split.py`` as in :doc:`power_split`.
+decoder's clock gating, the clock tree, the hold cells, the port cells and the spare cells
+(:doc:`power_and_cells`). This record compares the layouts figure by figure: f16 from its whole sign-off run
+(:doc:`signoff_f16`), f17, the first build of release 1.1, from its own (:doc:`signoff_f17`), and f18, release
+1.1's layout, which is f17 with the surplus hold buffers removed in the ECO round, from its own
+(:doc:`signoff_f18`). The tables by group and by kind below compare f16 and f17, and the last section gives what
+f18 changed. Every power figure comes from the same workload, the testbench's ``test=workload`` run in the
+functional mode over its whole length, which the locked limits now fix, and was split by ``scripts/power_split.py``
+as in :doc:`power_split`.
 
 Main figures
 ------------
@@ -16,67 +19,88 @@ Main figures
 
    * - Figure
      - f16 (1.0)
-     - f17 (1.1)
+     - f17 (first 1.1 build)
+     - f18 (1.1)
    * - setup slack, func, SS
      - +16.9 ps
      - +14.9 ps
+     - +21.9 ps
    * - hold slack, FF / SS
      - +7.1 / +21.4 ps
+     - +8.3 / +23.5 ps
      - +8.3 / +23.5 ps
    * - power at the workload, TT
      - 197.87 mW
      - 179.44 mW
+     - 179.40 mW
    * - of which SRAMs
      - 107.54 mW
+     - 107.42 mW
      - 107.42 mW
    * - of which standard cells (target at most 80 mW)
      - 90.33 mW
      - 72.02 mW
+     - 71.98 mW
    * - clock network (tree buffers and clock gates)
      - 36.59 mW
+     - 34.23 mW
      - 34.23 mW
    * - leakage
      - 2.27 mW
      - 2.26 mW
+     - 2.26 mW
    * - static drop, VDD / VSS
      - 2.870 / 2.884%
+     - 2.863 / 2.825%
      - 2.863 / 2.825%
    * - synthesized cells
      - 107,630
      - 92,878
+     - 92,878
    * - placed cells without spare cells (target at most 128,000)
      - 139,932
      - 120,252
+     - 119,090
    * - spare cells
      - none
+     - 1,422
      - 1,422
    * - cell area with spare cells, utilization
      - 21,722 um2, 66.7%
      - 20,722 um2, 65.0%
+     - 20,650 um2, 64.8%
    * - SLVT share of logic cells
      - 9.83%
      - 10.30%
+     - 10.37%
    * - clock tree buffers, clock gates
      - 5,329, 2,278
+     - 1,539, 6,398
      - 1,539, 6,398
    * - worst clock slew, SS (own check)
      - 55.9 ps
      - 50.6 ps
+     - 50.8 ps
    * - clock insertion at registers, SS (own check)
      - 321.0 to 401.2 ps
      - 326.4 to 394.9 ps
+     - 326.5 to 395.0 ps
    * - port registers from the mean, SS (sign-off)
      - 20.0 ps
      - 13.0 ps
+     - 12.8 ps
    * - freeze: isect_ready to copies, copies to clock gate enables, SS
      - +40.8 ps, +79.3 ps
+     - +59.3 ps, +74.2 ps
      - +59.3 ps, +74.2 ps
    * - longest wire from a pin to its first cell
      - 166 um
      - 3.1 um
+     - 3.1 um
    * - widest gap of the Liberty views to sign-off, port timing page
      - 10.2 ps
      - 1.0 ps
+     - 2.4 ps
 
 Power by group
 --------------
@@ -240,6 +264,15 @@ The hold buffers ahead of SRAM pins fell from 3,197 to 1,867 (``wd_in`` from 3,1
 cell now does what several buffers did. The cause stays: the kit's SRAM views ask for about 50 ps of hold at every
 corner, and the SRAM clock pins hang on a leaf of the register tree through a buffer of their own, so the write data
 launched from the leaf's registers arrives too early. Clocking the SRAMs earlier was tried in release 1.0 (f12,
-f13) and moved the clock-tree check over its limit, so it was not repeated. The hold buffers ahead of scan inputs
-rose from 966 to 1,400, because the chains are ordered by leaf after the tree and the gated registers now sit on
-6,398 small gated nets, so that neighbours in a chain more often hang on different nets.
+f13) and moved the clock-tree check over its limit. The hold buffers ahead of scan inputs rose from 966 to 1,400 on
+f17. We first put that down to the gated registers' 6,398 small clock nets, on which neighbours in a chain more
+often hang on different nets, but the routed paths of f17 showed otherwise: the scan inputs behind buffers have no
+more clock skew than the others and 30 to 89 ps of hold slack, so the buffers were surplus once routed
+(:doc:`hold_recovery`).
+
+f18 removes such surplus hold buffers in the ECO round. Against f17 it has 1,162 fewer hold buffers (4,502), those
+ahead of scan inputs down from 1,400 to 775, those ahead of register data inputs from 2,142 to 1,795, and those
+ahead of SRAM pins from 1,867 to 1,769 (``wd_in`` pins from 1,802 to 1,711), all by ``scripts/power_split.py``.
+Leaving the SRAM clock pins to the tree builder (v16) was also tried for the ``wd_in`` group and was worse. The
+other groups of the tables above differ between f17 and f18 by at most 14 cells and 0.01 mW, and the hold buffers'
+power fell from 0.48 to 0.44 mW.

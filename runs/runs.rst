@@ -308,7 +308,8 @@ use placement-estimated wires, routed figures extracted parasitics. Area is stan
      - 0
      - 120,563
      - 20,662, 64.9%
-   * - :doc:`power_and_cells` f17 (v14 with spare cells and the route stage's port reference), release 1.1
+   * - :doc:`power_and_cells` f17 (v14 with spare cells and the route stage's port reference), first build of
+       release 1.1
      - GDS and ECO, views, whole sign-off, own checks
      - -14.6 placed, +10.6 routed, +11.3 after the ECO
      - 0
@@ -326,6 +327,33 @@ use placement-estimated wires, routed figures extracted parasitics. Area is stan
      - 0
      - 121,674
      - 20,722, 65.0%
+   * - :doc:`hold_recovery` v15 (f17 with the chains ordered by clock arrival)
+     - GDS and ECO
+     - +5.8 routed, +11.1 after the ECO
+     - 0
+     - +24.0 / +8.5
+     - not read
+     - not read
+     - 121,047 and 1,422 spare cells
+     - 20,775, 65.1%
+   * - :doc:`hold_recovery` v16 (f17 with the SRAM clock pins left to the tree builder)
+     - GDS and ECO
+     - +14.4 after the ECO
+     - 0
+     - +21.8 / +0.7
+     - not read
+     - not read
+     - 122,137 and 1,422 spare cells
+     - 20,859
+   * - :doc:`hold_recovery` f18 (f17 with surplus hold buffers removed in the ECO round), release 1.1
+     - GDS and ECO, views, whole sign-off, own checks
+     - -14.6 placed, +10.6 routed, +18.0 after the ECO
+     - 0
+     - +23.7 / +8.4
+     - as f17
+     - 0
+     - 119,090 and 1,422 spare cells
+     - 20,650, 64.8%
    * - :doc:`lane_cost` l7, l8 (frozen RTL at 7 and 8 lanes)
      - synthesis
      - --
@@ -343,4 +371,6 @@ to v11 and f15 and dropped, are in :doc:`decoder_gating`. f16, the layout of rel
 :doc:`eco_reference` and :doc:`signoff_f16`, its two netlist results in :doc:`netlist_results`, its hand-off
 views against sign-off in :doc:`handoff_views`, and the CI runs in :doc:`ci`. Release 1.1's power and cell
 measures, split from f16 in :doc:`power_split` and planned in :doc:`plan_1_1`, were tried in v12 to v14 and f17
-(:doc:`power_and_cells`), and f17's whole sign-off is in :doc:`signoff_f17`.
+(:doc:`power_and_cells`), and f17's whole sign-off is in :doc:`signoff_f17`. The hold buffers' causes and the
+changes tried for them, v15, v16 and f18, are in :doc:`hold_recovery`, and f18's whole sign-off, which made it
+release 1.1's layout, is in :doc:`signoff_f18`.
