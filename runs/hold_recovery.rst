@@ -8,10 +8,10 @@ placement (the same netlist) and run the flow from there with ``make eco``. A re
 with unchanged scripts gave an ECO DEF byte for byte equal to f17's, so every difference below comes from the
 change.
 
-Hold buffers are classed by the pins at the end of each buffer chain. The counts in the table were traced in the
-final netlists by a short script in the session, the same rule for every run. ``scripts/power_split.py`` classes
-by the same rule but counts chains that end on several SRAM pins apart, and gives 1,802 ``wd_in`` buffers on
-f17 where the trace gives 1,818.
+Hold buffers are classed by the pins at the end of each buffer chain. The counts in the table come from a short
+netlist trace that is not one of the project's scripts, with the same rule for every run. ``scripts/power_split.py``
+classes by the same rule but stops at inverters and counts the SRAM pins reached rather than the buffers, so it
+gives 1,802 ``wd_in`` pins on f17 where the trace gives 1,818 buffers.
 
 .. list-table::
    :header-rows: 1
@@ -95,13 +95,13 @@ wire estimate, and no later step takes a hold buffer out.
 Chains ordered by clock arrival (v15, dropped)
 ----------------------------------------------
 
-The first change went after skew anyway. ``flow/scan_restitch.tcl`` read every register's clock arrival on the
-built tree and took the leaves within a window of 20 um along the serpentine latest first, so that a shift goes to
-an earlier or equal clock except at the first link of a window. The links to a leaf clocked more than 5 ps later
-fell from 871 to 454. The scan-input hold buffers fell only from 1,400 to 1,206, while those ahead of register
-data inputs rose by 535, and the layout had 795 more cells. The tree's repair at the clock-tree stage put in 3,328
-hold buffers against 3,358, so the order barely mattered there. This agrees with the reading above, and the change
-was dropped.
+The first change went after skew anyway. A version of ``flow/scan_restitch.tcl``, not kept, read every register's
+clock arrival on the built tree and took the leaves within a window of 20 um along the serpentine latest first, so
+that a shift goes to an earlier or equal clock except at the first link of a window. The links to a leaf clocked
+more than 5 ps later fell from 871 to 454. The scan-input hold buffers fell only from 1,400 to 1,206, while those
+ahead of register data inputs rose by 535, and the layout had 795 more cells. The tree's repair at the clock-tree
+stage put in 3,328 hold buffers against 3,358, so the order barely mattered there. This agrees with the reading
+above, and the change was dropped.
 
 SRAM clocks by the tree builder (v16, dropped)
 ----------------------------------------------
@@ -147,5 +147,5 @@ equivalence proofs passed. The whole sign-off is in :doc:`signoff_f18`.
 What was not done
 -----------------
 
-The ``wd_in`` buffers are not fixed, only recounted. The session's trace and the timing sessions on f17 and f18
-are not part of the flow. v15 and v16 got no sign-off run.
+The ``wd_in`` buffers are not fixed, only recounted. The netlist trace and the timing sessions on f17 and f18 are
+not committed scripts. v15 and v16 got no sign-off run.
