@@ -43,5 +43,10 @@ the rest a few minutes.
        spare cells, equivalence in two proofs
      - 23 minutes
      - empty HOME, beside f17's whole sign-off; gave f17's routed figures (121,674 cells, +10.6 ps setup)
+   * - 9c77ca2
+     - release 1.1's layout f18: the ECO round's removal of surplus hold buffers, with its records
+     - 19 minutes
+     - empty HOME, beside f18's release run; gave the same routed figures as for b79aa08, since CI stops before
+       the ECO round
 
 The figures of later runs are in the runs table (:doc:`runs`) and in the record of the release layout's sign-off (:doc:`signoff_f16`).

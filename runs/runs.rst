@@ -354,6 +354,15 @@ use placement-estimated wires, routed figures extracted parasitics. Area is stan
      - 0
      - 119,090 and 1,422 spare cells
      - 20,650, 64.8%
+   * - :doc:`signoff_f18` f18 rebuilt by ``make signoff`` with the release bars from a clean clone of a0e42cd
+     - GDS and ECO, views, whole sign-off with ``--release``, own checks
+     - as f18, ECO DEF identical
+     - 0
+     - as f18
+     - as f18
+     - 0
+     - 120,512
+     - 20,650, 64.8%
    * - :doc:`lane_cost` l7, l8 (frozen RTL at 7 and 8 lanes)
      - synthesis
      - --

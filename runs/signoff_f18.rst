@@ -74,3 +74,26 @@ this run's slack within 2.4 ps (f17: 1.0 ps). The widest gaps, on the hit link's
 register, which sign-off picks at each corner and the constraints once for all corners, and which the page allows
 for. ``make freeze-paths`` read the freeze paths at SS as on f17: +59.3 ps from ``isect_ready`` to the freeze
 copies and +74.2 ps from the copies to the clock gates' enables.
+
+Release run from a clean clone
+------------------------------
+
+Commit a0e42cd, release 1.1, was cloned into a fresh folder with an empty build folder, and
+``make signoff SIGNOFF_ARGS=--release NUM_CORES=8`` ran there. It rebuilt everything from the RTL (synthesis, the
+flow, the ECO round, the views, the picture, the floorplan check and equivalence), ran the whole sign-off with the
+release bars, which allow nothing open, and then the project's own checks::
+
+    SIGNOFF PASS kalimba_lod: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The own checks then passed, as on the working copy: the scan shift through all 32 chains, no control output unknown
+after reset, 10.37% SLVT, the clock trees at SS and FF in both modes, the freeze on the RTL and the synthesized
+netlist, the 52 floorplan and scan items, both equivalence proofs, and the hand-off constraints read alone in all
+six sessions, each within 1 ps of this run's port slack. The whole run took 101 minutes, 78 of them in the
+sign-off command, while CI ran beside it for its first 19 minutes. The ECO layout's DEF and netlist equal f18's
+byte for byte. The six committed views equalled the rebuilt ones (``rebuilt``), and every figure lay within 2% of
+``runs/signoff.csv`` (``record``).
+
+What was not run
+----------------
+
+The spare cells were not exercised by any fix. v15 and v16 (:doc:`hold_recovery`) got no sign-off run.
