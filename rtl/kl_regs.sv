@@ -2,9 +2,10 @@
 //
 // The cfg_clk side lands the pins in registers, holds address and data and raises an internal request level, which
 // the clk side synchronizes and performs in one cycle (an invalidation waits for inv_apply). The acknowledge level
-// crosses back, qualifies the held read data and drops the internal request at once, so a clk-domain reset after
-// reg_ack never repeats an access. That reset also clears the returning acknowledge, so an access in flight is
-// acknowledged only once it has been performed again after the release.
+// crosses back, and reg_ack's register alone decides whether the access is acknowledged: it takes the returning
+// acknowledge only while its copy of the clk-domain reset is high. The internal request drops and the read data
+// load follow from reg_ack, so a clk-domain reset after reg_ack never repeats an access, and an access in flight
+// when rst_n falls is acknowledged only once it has been performed again after the release.
 module kl_regs
   import kl_pkg::*;
 #(
@@ -39,7 +40,7 @@ module kl_regs
   logic                      ack_synced;
   logic                      idle;
   logic                      core_reset_cfg_n;
-  logic                      ack_sync_rst_n;
+  logic                      ack_taken;
   logic [REG_DATA_WIDTH-1:0] read_hold;
 
   assign idle = !request_level & !reg_ack;
@@ -61,8 +62,9 @@ module kl_regs
     end
   end
 
-  // The clk-domain reset, seen in cfg_clk, clears the returning acknowledge at once, so that an access the clk
-  // side performed just before its reset is never acknowledged while rst_n is low
+  // The clk-domain reset, seen in cfg_clk. Its assertion is asynchronous, so that no acknowledge reaches reg_ack
+  // while rst_n is low. Only reg_ack's register may sample it: any other register that did could disagree with
+  // reg_ack about an access when rst_n falls close to a cfg_clk edge.
   kl_reset_sync #(
       .ASYNC_ASSERT(1'b1)
   ) core_reset_sync (
@@ -72,14 +74,14 @@ module kl_regs
       .rst_out_n(core_reset_cfg_n)
   );
 
-  assign ack_sync_rst_n = cfg_rst_n & core_reset_cfg_n;
-
   kl_sync ack_sync (
       .clk(cfg_clk),
-      .rst_n(ack_sync_rst_n),
+      .rst_n(cfg_rst_n),
       .d(ack_level),
       .q(ack_synced)
   );
+
+  assign ack_taken = request_level & ack_synced & !reg_ack;
 
   // Internal request
   always_ff @(posedge cfg_clk) begin
@@ -87,7 +89,7 @@ module kl_regs
       request_level <= 1'b0;
     end else if (idle && request_in && !ack_synced) begin
       request_level <= 1'b1;
-    end else if (request_level && ack_synced) begin
+    end else if (request_level && reg_ack) begin
       request_level <= 1'b0;
     end
   end
@@ -96,17 +98,19 @@ module kl_regs
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       reg_ack <= 1'b0;
-    end else if (request_level && ack_synced) begin
+    end else if (ack_taken && core_reset_cfg_n) begin
       reg_ack <= 1'b1;
     end else if (reg_ack && !ack_synced && !request_in) begin
       reg_ack <= 1'b0;
     end
   end
 
+  // The read data may load while reg_ack stays low in a clk-domain reset. It is loaded again when the access is
+  // performed after the release.
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       reg_rdata <= '0;
-    end else if (request_level && ack_synced) begin
+    end else if (ack_taken) begin
       reg_rdata <= read_hold;
     end
   end
