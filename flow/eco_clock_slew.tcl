@@ -4,14 +4,18 @@
 # leaf buffers 50 um apart, and their leaf inputs read up to 84 ps at SS against the 60 ps clock-pin limit. Their
 # drivers get the next size up, in passes timed again in between, up to BUFx24, and clock gates up to ICGx5 of
 # their threshold. Each step loads the net in front of the cell more, so a step that takes that net over the aim
-# is undone where its driver has no larger size. A net still over 55 ps with a BUFx24 is long rather than heavy: with four sinks
-# or more, a copy of its driver (smaller if the gate in front needs it, or else a repeater halfway, one level deeper)
-# takes the sinks beyond the median distance, and with fewer, a repeater goes halfway to each sink over 40 um
-# away. A last round of sizing follows. Sizing aims at 50 ps, since the timer here read clock nets up to 6 ps
+# is undone where its driver has no larger size. A net still over 58 ps with a BUFx24 is long rather than heavy:
+# with four sinks or more, a copy of its driver (smaller if the gate in front needs it, or else a repeater
+# halfway, one level deeper) takes the sinks beyond the median distance, and with fewer, a repeater goes halfway
+# to each sink over 40 um away. A last round of sizing follows. Sizing aims at 50 ps, since the timer here read clock nets up to 6 ps
 # under the project's clock-tree check on run f10.
+#
+# Nets that sizing leaves at or under 58 ps are not split. The copy's new wire is not routed yet, so the timer
+# here does not see it on the net in front, which can end far over the limit once routed. On routed wires the
+# timer here and the clock-tree check read the tree alike.
 
 set ::aim_ps 50
-set long_net_ps 55
+set long_net_ps 58
 set ::next_size {
     BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L
     BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
