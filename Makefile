@@ -308,8 +308,8 @@ gate-route: $(RESULTS)/5_route.odb
 	  --route-log $(LOGS)/5_2_route.log
 
 # Continuous integration: function checks, the flow through detailed routing with its gates, the early
-# sign-off of the placed design, equivalence of the last netlist, the floorplan and scan check, and the freeze
-# check
+# sign-off of the placed design, equivalence of the last netlist, the floorplan and scan check, the freeze
+# check and the register port's skew check
 ci:
 	$(MAKE) function
 	$(MAKE) final
@@ -318,6 +318,7 @@ ci:
 	$(MAKE) equivalence LAYOUT=final || grep -q '^equivalence ' signoff/pending
 	$(MAKE) check-floorplan LAYOUT=final
 	$(MAKE) check-freeze
+	$(MAKE) regs-skew
 
 # Project checks on the final layout: scan shift, control outputs after reset, SLVT share, clock trees, and the
 # freeze on the synthesized netlist
@@ -377,6 +378,14 @@ check-freeze:
 	  --cases tests/cases --work $(CHECKS)/freeze_netlist --simulate '$(FREEZE_NETLIST_SIM)' \
 	  $(if $(FREEZE_PATCH),--patch $(FREEZE_PATCH) --patch-rtl $(RTL_FILES) --synthesize '$(FREEZE_SYNTH)') || status=1; \
 	exit $$status
+
+# Register port netlist with skewed flop inputs under rst_n near each edge of a write
+REGS_SKEW_RTL ?= rtl/kl_pkg.sv rtl/kl_sync.sv rtl/kl_reset_sync.sv rtl/kl_regs.sv
+.PHONY: regs-skew
+regs-skew:
+	python3 tests/units/regs_skew.py --rtl $(REGS_SKEW_RTL) --kit-models $(PLATFORM_DIR)/verilog/stdcell \
+	  --bench tests/units/kl_regs_skew_tb.sv --work build/units/regs_skew --synthesize '$(REGS_SKEW_SYNTH)' \
+	  --simulate '$(REGS_SKEW_SIM)'
 
 # Setup slack of the freeze's reach on the final layout at SS: isect_ready to the freeze copies, and the copies to
 # the clock gates' enables
