@@ -272,8 +272,9 @@ Size
 
 ``LANES`` was planned at 16, and 6 to 20 is accepted. Before any synthesis the plan estimated about 89,000 cells at
 16 lanes and expected about 12 lanes to come nearest the requirements' 82,000 placed cells. That count was an
-estimate, and synthesis showed that the lanes hardly move it. We set ``LANES`` to 6, the setting nearest 82,000, and
-the planned size is now the one measured there:
+estimate, and synthesis showed that the lanes hardly move it. We set ``LANES`` to 6, the setting nearest 82,000.
+The specification's limits plan the requirements' 82,000 cells, and sign-off's size check holds the synthesized
+netlist, buffers and ties aside, to 1.5 times that, 123,000 cells. The sizes measured at 6 lanes are:
 
 .. list-table::
    :header-rows: 1

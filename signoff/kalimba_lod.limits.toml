@@ -1,7 +1,7 @@
 # Kalimba-LOD specification limits
 kind = "block"
 kit = "asap7"
-cells = 164000
+cells = 82000
 
 [limits]
 ir_drop_pct = 3
