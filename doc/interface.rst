@@ -21,7 +21,8 @@ Clocks and resets
      - Core clock, 709 ps (1.41 GHz). Every port but the register port is synchronous to its rising edge.
    * - ``cfg_clk``
      - in
-     - Register port clock, 2.857 ns (350 MHz), asynchronous to ``clk``.
+     - Register port clock, 2.857 ns (350 MHz), asynchronous to ``clk``. It may stop while no access is in
+       progress and neither reset is asserted.
    * - ``rst_n``
      - in
      - Active-low reset of the ``clk`` domain. Asynchronous at the pin, and synchronized to ``clk`` by two flops on
@@ -42,8 +43,8 @@ Clocks and resets
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` must stay low for at least 16 ``clk`` cycles, and ``cfg_rst_n`` for at least 8 ``cfg_clk`` cycles. Both
-clocks must run during a reset. The lengths cover the two synchronizer stages, the local reset register that the
+``rst_n`` must stay low for at least 16 ``clk`` cycles, and ``cfg_rst_n`` for at least 8 ``cfg_clk`` cycles. The
+lengths hold for both clocks at their rated periods. Both clocks must run during a reset. The lengths cover the two synchronizer stages, the local reset register that the
 cache, the decoder, the packer and the L1 port keep a cycle behind them, the synchronous clear of every pipeline
 register and the return of the register port's internal request and acknowledge levels to idle.
 
@@ -123,7 +124,7 @@ Hit link (west edge)
      - ``nbr2``, neighbor across edge 2
      - unsigned 20, ``0xFFFFF`` for none
    * - 255:240
-     - ``hit_tag``, returned with the row
+     - ``hit_tag``, returned with the row, and may repeat
      - unsigned 16
 
 Intersection link (east edge)
@@ -131,8 +132,8 @@ Intersection link (east edge)
 
 ``isect_valid``, ``isect_ready`` and ``isect_data[511:0]``. A beat is transferred at a rising edge where both are high.
 Once ``isect_valid`` is high it stays high, with ``isect_data`` unchanged, until the beat is taken. ``isect_ready``
-may change in any cycle. While it is low the block stops its pipeline within two cycles and accepts hits only while
-its input skid has room.
+may change in any cycle. While it is low the block runs on until a second beat waits behind the one at the output,
+and from the next cycle holds its pipeline. Hits are then accepted only while the input skid has room.
 
 .. list-table:: Row beat
    :header-rows: 1
@@ -167,7 +168,7 @@ L1 request (north edge)
 valid and ready are high. Once ``l1_req_valid`` is high it stays high with address and id unchanged until taken.
 ``l1_req_addr`` is a 64-byte line address. Each request asks for the two lines ``l1_req_addr`` and
 ``l1_req_addr + 1``, which hold one compressed block. An id is never reused before both lines of its earlier
-request have returned.
+request have returned. While ``l1_req_ready`` is low the block may stop accepting hits, cached ones included.
 
 L1 return (north edge)
 ----------------------
@@ -199,7 +200,9 @@ synchronous to ``cfg_clk``. An access is a four-phase handshake:
 3. The requester lowers ``reg_req``.
 4. The block lowers ``reg_ack``. The next access may start in the cycle after ``reg_ack`` is seen low.
 
-An access takes about 4 ``cfg_clk`` cycles plus 4 ``clk`` cycles from ``reg_req`` to ``reg_ack``.
+A read or a write takes about 4 ``cfg_clk`` cycles plus 4 ``clk`` cycles from ``reg_req`` to ``reg_ack``. An
+``INVALIDATE`` is acknowledged once its token has passed edge agreement, about 8 ``cfg_clk`` cycles on an idle
+block, and later while the pipeline is frozen or the front end holds.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -213,7 +216,7 @@ An access takes about 4 ``cfg_clk`` cycles plus 4 ``clk`` cycles from ``reg_req`
      - ``ID``
      - read
      - ``0x4B4C_00nn``
-     - Bits 31:16 read ``0x4B4C``, bits 7:0 the number of decode lanes (``nn``).
+     - Bits 31:16 read ``0x4B4C``, bits 7:0 the number of decode lanes (``nn``). Writes are ignored.
    * - 0x1
      - ``LOD_BIAS``
      - read/write
@@ -235,8 +238,9 @@ Other addresses read 0 and ignore writes.
 Ordering of register writes and hits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A hit uses the ``LOD_BIAS`` and ``BLOCK_BASE`` values current when it is accepted on the hit link. Cache tags do not
-hold the base, so software writes ``INVALIDATE`` after changing ``BLOCK_BASE``. A write applies to
+A hit uses the ``LOD_BIAS`` and ``BLOCK_BASE`` values current when it is accepted on the hit link. A hit whose
+``BLOCK_BASE`` differs from that of the hit before it empties the cache, but not the edge table, before its lookup,
+so every row is decoded from its own hit's base. A write applies to
 every hit accepted after ``reg_ack`` rises, and to none accepted before ``reg_req`` rises. A hit accepted between the
 two may see either value. An invalidation is applied between two hits. Hits accepted before ``reg_req`` rises use
 the old cache and edge table, hits accepted after ``reg_ack`` rises find both empty, and hits in between may see

@@ -26,11 +26,10 @@ dropped when it lies on an edge whose agreed level is below m. The model decodes
 the residual order and keeps finished lattices in a dictionary, so a long stream of repeated hits runs quickly.
 
 ``KalimbaModel`` holds the settings and the edge table and takes one hit record at a time. It is given a function
-that returns the 512-bit content of an L1 line. The cache is not modelled, because with one exception it does not
-change any result. The exception is ``BLOCK_BASE``. A cache tag holds the subtriangle, the depth and the agreed
-levels but not the base, so after a write of ``BLOCK_BASE`` a lattice that is still cached is used again. The
-model raises ``StaleLatticeError`` on a stream in which that could change a beat, and the generated streams write
-``INVALIDATE`` right after every write of ``BLOCK_BASE``.
+that returns the 512-bit content of an L1 line. The cache is not modelled, because it does not change any result.
+A hit whose ``BLOCK_BASE`` differs from that of the hit before it empties the cache before its lookup, so the model
+decodes every hit from its own base. The generated streams still write ``INVALIDATE`` right after every write of
+``BLOCK_BASE``.
 
 Case files
 ----------

@@ -79,9 +79,8 @@ belongs to the register port's side of the freeze, because a report held through
 The tag stage and the miss queue are reset from a local register that follows ``rst_n`` one cycle later, so the
 block-wide reset net drives a single flop here. ``front_hold`` is high in reset, so the front end waits for that
 extra cycle. The tags do not hold the block base, so a hit that
-brings a base other than the previous hit's is handled as if an invalidation were applied just before it. Software
-writes ``INVALIDATE`` after ``BLOCK_BASE`` anyway, so this only matters for the hits between the two writes, which
-then get lattices decoded from their own base rather than stale ones.
+brings a base other than the previous hit's empties the tags, but not the edge table, before its lookup. Every row
+is then decoded from its own hit's base, and each key misses once after a base change.
 
 Miss queue (``kl_miss_queue``)
 ------------------------------

@@ -415,10 +415,6 @@ def block_line(block_base, subtri):
     return ((block_base << 2) + 2 * subtri) & LINE_ADDRESS_MASK
 
 
-class StaleLatticeError(Exception):
-    """A hit whose beat would depend on which lattice the cache still holds."""
-
-
 class HitResult(NamedTuple):
     beat: int
     natural_depth: int
@@ -431,9 +427,7 @@ class HitResult(NamedTuple):
 class KalimbaModel:
     """Sequential model: hits in acceptance order, register writes applied between them.
 
-    read_line maps a 34-bit line address to its 512-bit content. The model refuses a hit whose cache key
-    (subtriangle, depth, agreed levels) was used since the last invalidation with a block of different content,
-    because the cache keeps the older lattice for as long as it holds that key.
+    read_line maps a 34-bit line address to its 512-bit content. Every hit is decoded from its own BLOCK_BASE.
     """
 
     def __init__(self, read_line, lanes=16):
@@ -442,7 +436,6 @@ class KalimbaModel:
         self.edge_table = EdgeTable()
         self.lod_bias = 0
         self.block_base = 0
-        self.key_lines = {}
         self.lattices = {}
 
     def write_register(self, address, data):
@@ -454,7 +447,6 @@ class KalimbaModel:
             self.block_base = data
         elif address == REG_INVALIDATE:
             self.edge_table.clear()
-            self.key_lines.clear()
 
     def read_register(self, address):
         address &= 0xF
@@ -482,12 +474,6 @@ class KalimbaModel:
         row = select_row(hit.u, hit.v, depth)
         agreed = self.edge_table.agree(hit.subtri, hit.neighbors, depth)
         line = block_line(self.block_base, hit.subtri)
-
-        key = (hit.subtri, depth, agreed)
-        earlier = self.key_lines.get(key)
-        if earlier is not None and earlier != line and self.block_bits(earlier) != self.block_bits(line):
-            raise StaleLatticeError(f"subtri {hit.subtri:#x} depth {depth} edges {agreed}: lines {earlier:#x}, {line:#x}")
-        self.key_lines[key] = line
 
         values = self.lattice(line, depth, agreed)[row]
         beat = pack_beat(hit.hit_tag, hit.subtri, depth, row, values)
