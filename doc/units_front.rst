@@ -122,15 +122,21 @@ and a request level crosses to ``clk`` through a two-flop synchronizer. The ``cl
 cycle it sees the request: a write updates ``LOD_BIAS`` or ``BLOCK_BASE``, a read copies the register into a hold
 register, and a write to ``INVALIDATE`` raises ``inv_req`` until its token has reached the tag stage, which answers
 with ``inv_apply``. The
-``clk`` side then raises an acknowledge level, which crosses back through two flops and loads ``reg_rdata`` and sets
-``reg_ack``. The ``cfg_clk`` side drops its request as soon as the acknowledge arrives, without waiting for
-``reg_req`` to fall, and ``reg_ack`` falls once both ``reg_req`` and the returning acknowledge are low.
+``clk`` side then raises an acknowledge level, which crosses back through two flops and sets ``reg_ack``. The
+``cfg_clk`` side drops its request in the cycle after ``reg_ack`` rises, without waiting for ``reg_req`` to fall, and
+``reg_ack`` falls once both ``reg_req`` and the returning acknowledge are low. ``reg_rdata`` loads the hold register
+at the edge at which ``reg_ack`` rises, and also while ``reg_ack`` is held back by a ``clk``-domain reset.
 
 A reset of either domain alone needs care, because the other domain keeps its state. The ``cfg_clk`` side has its own
-synchronizer of the ``rst_n`` pin, which clears the returning acknowledge synchronizer two ``cfg_clk`` edges after
-``rst_n`` falls. An acknowledge that reaches ``reg_ack`` before then belongs to an access that the ``clk`` side
-performed before it entered reset. Any other access in flight when ``rst_n`` falls is acknowledged only after the
-``clk`` side has performed it again after the release, on the reset values. An access already acknowledged has dropped its request and is never repeated. A ``cfg_rst_n``
+synchronizer of the ``rst_n`` pin, whose output falls as soon as ``rst_n`` falls and rises two ``cfg_clk`` edges
+after the release. ``reg_ack``'s register takes the returning acknowledge only while that output is high, and it is
+the only register that samples it. The request's drop and the read data load follow from ``reg_ack`` or from
+signals that change only at ``cfg_clk`` edges, so when ``rst_n`` falls close to an edge, every register of the
+port agrees on whether the access was acknowledged. An access whose ``reg_ack`` rose is complete and is never
+repeated. Any other access in flight when ``rst_n`` falls keeps its request, is performed by the ``clk`` side after
+the release, on the reset values, and is acknowledged then. The returning acknowledge of an access performed
+just before the reset is cleared by the ``clk`` side's reset and has left the synchronizer well before the
+``cfg_clk`` copy is released, within the minimum length of ``rst_n``. A ``cfg_rst_n``
 alone drops the request, and the ``clk`` side lowers its acknowledge when it sees the request go away. That takes a
 few ``clk`` cycles, well within the minimum length of ``cfg_rst_n``, so the handshake is idle when the ``cfg_clk``
 side comes out of reset. An invalidation abandoned in this way is still applied, because its token may already be

@@ -65,7 +65,7 @@ reason = "read data is held in clk registers until the acknowledge, and cfg_clk 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n reaches only the two-flop synchronizers of its clk domain and of the register port's cfg_clk side"
+reason = "rst_n reaches only the two-flop synchronizers of its clk domain and of the register port's cfg_clk side; the cfg_clk copy asserts at once and is sampled by reg_ack's register alone, which decides whether an access is acknowledged, and the internal request and read data follow that register"
 
 [[crossing]]
 scheme = "reset"
