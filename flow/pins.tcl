@@ -30,6 +30,38 @@ set_io_pin_constraint -region right:$low-$die_y1 -pin_names {isect_valid isect_r
 set_io_pin_constraint -region top:* -pin_names {l1_req_valid l1_req_ready l1_req_addr* l1_req_id*
     l1_rsp_valid l1_rsp_ready l1_rsp_id* l1_rsp_last l1_rsp_data*}
 
+# The staging SRAMs lie flush with the north edge, so a pin above one has no site for its port cell nearer than
+# the SRAM's side, up to 18 um away. The edge above each SRAM and its 2 um keep-out, and half a micron more, is
+# left out of pin placement.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_top [[$block getCoreArea] yMax]
+set keep_out 2.5
+set spans {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] < $core_top - $dbu} continue
+    lappend spans [list [expr {[$box xMin] / double($dbu) - $keep_out}] [expr {[$box xMax] / double($dbu) + $keep_out}]]
+}
+if {[llength $spans] != 8} {
+    error "pins: [llength $spans] SRAMs at the north edge, 8 expected"
+}
+set merged {}
+foreach span [lsort -real -index 0 $spans] {
+    lassign $span low high
+    if {[llength $merged] && $low <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+    } else {
+        lappend merged [list $low $high]
+    }
+}
+foreach span $merged {
+    lassign $span low high
+    append ::env(PLACE_PINS_ARGS) [format " -exclude top:%.3f-%.3f" $low $high]
+}
+puts "pins: north edge above the staging SRAMs left out: $merged"
+
 # South edge
 set_io_pin_constraint -region bottom:* -pin_names {rst_n cfg_rst_n scan_en test_mode scan_in* scan_out*
     reg_req reg_ack reg_write reg_addr* reg_wdata* reg_rdata*}
