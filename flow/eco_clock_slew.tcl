@@ -12,10 +12,14 @@
 #
 # Nets that sizing leaves at or under 58 ps are not split. The copy's new wire is not routed yet, so the timer
 # here does not see it on the net in front, which can end far over the limit once routed. On routed wires the
-# timer here and the clock-tree check read the tree alike.
+# timer here and the clock-tree check read the tree alike. For the same reason a net whose farthest sink lies
+# over 60 um from its driver (the upper levels of the tree) is sized only above 58 ps: a larger driver may not
+# fit in place, and once legalization moves it, its long net and the one in front are routed again among
+# finished wires, where they can come out far longer.
 
 set ::aim_ps 50
-set long_net_ps 58
+set ::long_net_ps 58
+set ::long_reach_um 60
 set ::next_size {
     BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L
     BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -83,6 +87,18 @@ proc input_can_take {buffer before} {
     return [expr {[worst_slew_ps $input_net] <= max($::aim_ps, $before)}]
 }
 
+# Distance in um from a net's driver to its farthest sink
+proc reach_um {net driver} {
+    lassign [$driver getLocation] driver_x driver_y
+    set reach 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    expr {$reach / double([[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
 proc size_passes {block label} {
     set resized 0
     for {set pass 1} {$pass <= 4} {incr pass} {
@@ -94,6 +110,7 @@ proc size_passes {block label} {
 
             set driver [net_driver $net]
             if {$driver eq ""} continue
+            if {$worst <= $::long_net_ps && [reach_um $net $driver] > $::long_reach_um} continue
             set master [[$driver getMaster] getName]
             if {![dict exists $::next_size $master]} continue
             set before [worst_slew_ps [[clock_input $driver] getNet]]
@@ -122,7 +139,7 @@ set split 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set worst [worst_slew_ps $net]
-    if {$worst <= $long_net_ps} continue
+    if {$worst <= $::long_net_ps} continue
 
     set driver [net_driver $net]
     set sinks {}
