@@ -61,7 +61,8 @@ port take it from a local register a cycle behind, so that the reset net reaches
 Synthesis treats the synchronized reset as untimed, because it comes through the synchronizer's test bypass, and
 an enable that reads it directly keeps a multiplexer on every register instead of a clock gate. The synchronizer
 flops themselves clear
-asynchronously only in ``test_mode``, where the synchronizers are bypassed so that the tester controls reset. In
+asynchronously only in ``test_mode``, where the synchronizers are bypassed so that the tester controls reset. The
+one exception is the register port's copy of ``rst_n`` on ``cfg_clk`` (Register port and clock crossing). In
 shift mode the tester holds both resets inactive.
 
 Units
@@ -252,7 +253,10 @@ The pins use a four-phase request and acknowledge in ``cfg_clk``. The ``cfg_clk`
 direction in a register and raises an internal request level. The ``clk`` side synchronizes it in two flops,
 performs the access in one cycle, holds any read data and raises an acknowledge level, which the ``cfg_clk`` side
 synchronizes into ``reg_ack``. The address, data and read data cross as held data, qualified by the synchronized
-levels. Settings live in the ``clk`` domain. The port stage copies every setting that a hit uses later into the hit,
+levels. The ``cfg_clk`` side also keeps a copy of ``rst_n`` that falls as soon as ``rst_n`` does, so that no
+acknowledge reaches ``reg_ack`` while ``rst_n`` is low. ``reg_ack``'s register is the only one that samples it, and
+the internal request's drop and the read data load follow ``reg_ack``, so that a fall of ``rst_n`` close to a
+``cfg_clk`` edge cannot leave the port's registers disagreeing about an access. Settings live in the ``clk`` domain. The port stage copies every setting that a hit uses later into the hit,
 so a write never reaches a hit accepted before its request. An invalidation enters the hit pipeline at the port as a token
 between two hits, clears the edge table as it leaves the footprint unit and the tags as it leaves edge agreement,
 and is acknowledged only then. Hits ahead of it use the old tables and hits behind it find them empty, whatever

@@ -172,5 +172,7 @@ near the special cases, through the multiply and the add and compares them with 
 ``front_units.py`` runs hits through the hit port, footprint and edge agreement with random gaps, freezes, holds and
 invalidations, and checks every depth, row and agreed edge against the model, and that each invalidation token
 follows every hit accepted before its request. ``regs_units.sh`` checks every register
-and resets each domain alone, and both together, at random points of an access. ``node_pipe_units.sh`` checks the
+and resets each domain alone, and both together, at random points of an access. ``make regs-skew`` runs a netlist
+of the register port with a different delay ahead of each flop's data input and drops ``rst_n`` close to each
+edge of an access (:doc:`verification`, Known gaps). ``node_pipe_units.sh`` checks the
 two-cycle latency of the pass-through.

@@ -279,6 +279,11 @@ failed them with ``rows_received 768`` and ``rows_duplicated 1``. A third pass-t
 latency_max 3``, also with the per-cycle check taken out of a copy of the bench, and a lost and a repeated beat
 failed the pass-through run with both counted.
 
+The twelve runs were made again on the register port as repaired for release 1.2, whose internal request drops
+one ``cfg_clk`` cycle after ``reg_ack`` rises. All passed in ``tb/run_bench.sh`` in 22.3 s of simulation, with
+the same counts in the resets run as above (35 writes acknowledged before the fall, 23 not, and 37 of the 47
+sub-cycle falls within three ``cfg_clk`` periods before the acknowledge) and the same workload figures.
+
 Sign-off's coverage check reaches 98.9% of the lines (1,332 of 1,347) and 98.9% of the branches (604 of 611) over
 all runs, in the whole sign-off of f14. What stays uncovered is a default case of the cache's word layout, a few
 decoder conditions and branches of the adder's underflow and overflow handling.
@@ -331,18 +336,13 @@ acknowledge, so that an acknowledged write is performed again after the release 
 failed in 8 of its held writes (``rst_n 20 cycles into a LOD_BIAS write of 7 (acknowledged before the fall):
 reads 00000007, expected 00000000``).
 
-Before the sweep, the bench accepted an acknowledge up to the third ``cfg_clk`` edge after ``rst_n`` fell, as
-the trace of an access performed just before the ``clk`` domain entered reset, although the interface allows
-``reg_ack`` to rise only after the release. No run ever showed one. A trace of the register port showed why: the
-``cfg_clk`` side clears its acknowledge synchronizer as soon as ``rst_n`` falls, so an access performed in the
-cycles before the domain enters reset is never acknowledged, is cleared by the reset and is performed again after
-the release. The bench now holds to the interface's rule. On a copy of the RTL whose acknowledge synchronizer is
-reset by ``cfg_rst_n`` alone, the resets run failed at once (``reg_ack rose at 12269075 ps, 6780 ps after rst_n
-fell and before its release``, then ``rst_n 9 cycles into a LOD_BIAS write of 3 (not acknowledged): reads
-00000000, expected 00000003``). On a copy that ignores ``rst_n`` there only in test mode, it failed in the test-mode
-phase alone. The new check of the reset lengths found one pulse of the bench itself 266 ps short of 16 cycles, in
-the test-mode phase, where ``rst_n`` fell between two edges and was released 16 edges later. It now counts the
-length from the fall.
+The resets run holds to the interface's rule that ``reg_ack`` rises only after the release of ``rst_n``, and
+sweeps falls of ``rst_n`` in sub-cycle steps around the acknowledge of a register write (the run fails if fewer
+than 8 of them fall within three ``cfg_clk`` periods before it). It also checks every reset pulse against the
+minimum lengths, counted from the fall. On a copy of the RTL whose ``reg_ack`` takes the returning acknowledge
+without the ``cfg_clk`` copy of ``rst_n``, the resets run failed with 8 errors (``reg_ack rose at 12486207 ps,
+6958 ps after rst_n fell and before its release``, then ``rst_n 9 cycles into a LOD_BIAS write of 3 (not
+acknowledged): reads 00000000, expected 00000003``).
 
 The two mutants that survived the earlier runs (an edge-table lookup of ``0xFFFFF`` and the comparison of +0 with
 -0) are now covered by the ``bench_cases`` file. The sign-off's gatesim check ran every run, the new protocol tests
@@ -357,6 +357,16 @@ Known gaps
   either way: repeats of the last hit, whose depth is already clamped at 0 or 5 on the side of the new bias. Hits
   whose result would differ are never sent inside the window, so an RTL that applied a write to a hit accepted
   before ``reg_req`` would pass there. Hits accepted before ``reg_req`` and held by a freeze are checked exactly.
+* The bench runs the RTL without delays, so it cannot see a fall of ``rst_n`` reach the register port's
+  ``cfg_clk`` registers at different times around one edge. ``make regs-skew`` (in CI) does, on a netlist of
+  ``kl_regs`` alone with a delay ahead of each flop's data input: 40 ps more on ``reg_ack`` and ``reg_rdata`` than
+  on the internal request, and six seeds of 0 to 60 ps on every input, with ``rst_n`` falling in 5 ps steps
+  across 150 ps either side of six edges of a write and of a read. It requires three acknowledges in order, no
+  access repeated or lost, and the last read to return the last write. It failed on the register port before
+  its repair (the write of 5 acknowledged, performed again after the release and taken for the write of 9) and
+  passes on the current RTL. It sweeps only the fall of ``rst_n``, not its release or ``cfg_rst_n``, synthesizes
+  without clock gates so that every enable sits on a data input, and cannot see a write repeated with the same
+  value.
 * Scan chains and ``scan_en`` are held at zero, and ``test_mode`` is raised only for the reset bypass. Scan is
   covered by its own shift simulation.
 * The bench reads ``LANES`` only through the ``ID`` register, and checks that it lies between 6 and 20.

@@ -363,6 +363,42 @@ use placement-estimated wires, routed figures extracted parasitics. Area is stan
      - 0
      - 120,512
      - 20,650, 64.8%
+   * - :doc:`register_port_reset` f19a (register-port repair, release 1.1's scripts)
+     - GDS and ECO, own clock-tree check failed (93.8 ps slew, port registers 45.3 ps from the mean)
+     - +10.8 after the ECO (router)
+     - 0
+     - -- / +8.2 (router)
+     - --
+     - 0
+     - --
+     - --
+   * - :doc:`register_port_reset` f19b (f19a, no clock split at or under 58 ps)
+     - GDS and ECO, clock-tree check passed, floorplan check failed (18.95 um from a pin to its cell)
+     - +13.0 after the ECO (router)
+     - 0
+     - -- / +8.3 (router)
+     - --
+     - 0
+     - --
+     - --
+   * - :doc:`register_port_reset` f19c (north edge above the staging SRAMs kept free of pins)
+     - GDS and ECO, floorplan check passed, clock-tree check failed (78.9 ps slew)
+     - +11.7 after the ECO (router)
+     - 0
+     - -- / +4.8 (router)
+     - --
+     - 0
+     - --
+     - --
+   * - :doc:`register_port_reset` f19 (f19c, upper tree levels sized only above 58 ps), release 1.2
+     - GDS and ECO, views, whole sign-off, own checks
+     - +7.0 routed, +19.0 after the ECO
+     - 0
+     - +17.9 / +4.3
+     - --
+     - 0
+     - 120,855 and 1,422 spare cells
+     - 20,758, 65.0%
    * - :doc:`lane_cost` l7, l8 (frozen RTL at 7 and 8 lanes)
      - synthesis
      - --
@@ -382,4 +418,6 @@ views against sign-off in :doc:`handoff_views`, and the CI runs in :doc:`ci`. Re
 measures, split from f16 in :doc:`power_split` and planned in :doc:`plan_1_1`, were tried in v12 to v14 and f17
 (:doc:`power_and_cells`), and f17's whole sign-off is in :doc:`signoff_f17`. The hold buffers' causes and the
 changes tried for them, v15, v16 and f18, are in :doc:`hold_recovery`, and f18's whole sign-off, which made it
-release 1.1's layout, is in :doc:`signoff_f18`.
+release 1.1's layout, is in :doc:`signoff_f18`. The register port's repair under ``rst_n``, the builds f19a to
+f19c that failed the project's own checks, and the whole sign-off of f19, the layout of release 1.2, are in
+:doc:`register_port_reset`.
