@@ -3,15 +3,15 @@ Integration notes
 
 Kalimba-LOD is delivered as one hard macro, ``kalimba_lod``, one for each ray-tracing core. This page lists what the
 chip needs to know to place it, connect it, power it and time it. The ports and their behaviour are specified in
-:doc:`interface`, and the physical plan in :doc:`plan`. Every figure below is from layout f18, the layout of release
-1.1 (:doc:`release`), and from its whole sign-off run unless another run is named.
+:doc:`interface`, and the physical plan in :doc:`plan`. Every figure below is from layout f19, the layout of release
+1.2 (:doc:`release`), and from its whole sign-off run unless another run is named.
 
 Views
 -----
 
 ``make views`` writes the hand-off views into ``build/kalimba_lod/views/``. LEF, Liberty and constraints begin with
-a line that names the last commit of the sources that the layout is built from. For release 1.1 that is commit
-9347383, and the LEF, Liberty and constraint files of that build are committed in ``views/``.
+a line that names the last commit of the sources that the layout is built from. For release 1.2 that is commit
+e793e62, and the LEF, Liberty and constraint files of that build are committed in ``views/``.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +64,7 @@ the 5% derates of the constraints. The parasitics are extracted from the layout'
 The two constraint files stand alone: plain SDC with the clocks, case analysis, derates, driver and load, port
 delays and exceptions, each exception with its reason as a comment. Port delays count from one reference register
 of each clock, whose arrival is nearest the mean of the clock's registers at every corner
-(``u_decoder.g_context[1].u_context.buffer[20]`` for ``clk`` and ``u_regs.reg_rdata[21]`` for ``cfg_clk`` on f18).
+(``u_packer.g_output_beat[7].part[13]`` for ``clk`` and ``u_regs.reg_rdata[1]`` for ``cfg_clk`` on f19).
 ``make check-handoff-sdc`` reads each file in a fresh OpenSTA session with the handed-over netlist and parasitics,
 fails on any object that it cannot find, and compares each interface's worst port slack with sign-off's
 (:doc:`../runs/handoff_views`). Timing of
@@ -86,25 +86,27 @@ macro has 2,500 signal pins, every one on its interface's edge:
    * - west
      - hit link, pass-through in
      - 771
-     - 452 on M4, 319 on M6
+     - 439 on M4, 332 on M6
    * - east
      - intersection link, pass-through out
      - 1,027
-     - 585 on M4, 442 on M6
+     - 587 on M4, 440 on M6
    * - north
      - L1 request and return
      - 561
-     - 321 on M5, 240 on M7
+     - 331 on M5, 230 on M7
    * - south
      - register port, clocks, resets, scan
      - 141
-     - 88 on M5, 53 on M7
+     - 92 on M5, 49 on M7
 
 The pass-through pins take the lowest part of the west and east edges, so that traversal's bus can cross the macro
 in a straight line. ``clk`` enters at the middle of the south edge. The macro routes signals on M2 to M7, and M8 and
-M9 carry only its power grid. The pin counts were read from f18's DEF. Every port's first cell (its buffer, or the
+M9 carry only its power grid. The pin counts were read from f19's DEF. The north edge above the staging SRAMs, with
+2.5 um on each side, takes no pins, so the L1 pins lie in six spans: x = 0 to 54.96, 76.68 to 91.68, 130.24 to
+145.24, 183.81 to 198.81, 237.38 to 252.38 and 274.10 to 306.72 um. Every port's first cell (its buffer, or the
 tie cell of a constant output) stands at the site nearest its pin, so the wire from a pin into the macro is at most
-3.1 um long, and the Liberty views time the ports as flat timing does.
+3.3 um long, and the Liberty views time the ports as flat timing does.
 
 Power
 -----
@@ -113,13 +115,13 @@ Power
 192.249 um. The first ``VSS`` strap starts at x = 4.28 um and the first ``VDD`` strap at x = 6.88 um, and the pairs
 repeat every 21.6 um. The chip's grid must connect to these straps.
 
-Power at the workload is 179.4 mW at TT (the testbench's workload run, ``clk`` at 709 ps, functional mode, over the
-whole run, with every pin's activity from simulation of the final netlist). Of that, 107.4 mW is the SRAMs', 72.0 mW
-the standard cells' and 34.2 mW the clock network's, and 2.26 mW is leakage. The SRAM figures come from the kit's
+Power at the workload is 179.0 mW at TT (the testbench's workload run, ``clk`` at 709 ps, functional mode, over the
+whole run, with every pin's activity from simulation of the final netlist). Of that, 107.4 mW is the SRAMs', 71.5 mW
+the standard cells' and 33.6 mW the clock network's, and 2.32 mW is leakage. The SRAM figures come from the kit's
 typical-only SRAM views and are estimates.
 
 The static drop inside the macro, with the specification's SRAM powers (3.5 mW a 256x128, 2 mW a 256x64) and the
-supplies ideal at the M9 pins, is 2.863% on ``VDD`` (20.0 mV) and 2.825% on ``VSS`` (19.8 mV), against the 3% limit.
+supplies ideal at the M9 pins, is 2.860% on ``VDD`` (20.0 mV) and 2.821% on ``VSS`` (19.8 mV), against the 3% limit.
 The chip grid's own drop from the bumps to these pins adds to it, so the chip must budget the two together.
 
 Clocks and resets
@@ -137,16 +139,15 @@ pin, is:
      - TT
      - FF
    * - ``clk``
-     - 324.2 ps
-     - 248.2 ps
-     - 204.7 ps
+     - 298.7 ps
+     - 223.0 ps
+     - 180.7 ps
    * - ``cfg_clk``
-     - 128.4 ps
-     - 97.1 ps
-     - 79.5 ps
+     - 103.8 ps
+     - 78.3 ps
+     - 63.7 ps
 
-The port registers lie within 12.8 ps of that mean at SS (the limit is 35.5 ps). The ``cfg_clk`` tree has four
-levels on f18 against seven on f16, which took 115 ps off that clock's insertion at SS.
+The port registers lie within 16.5 ps of that mean at SS (the limit is 35.5 ps).
 
 Each reset is asynchronous at the pin and synchronized inside, so the chip can drive it from any source. ``rst_n``
 must stay low for at least 16 ``clk`` cycles and ``cfg_rst_n`` for at least 8 ``cfg_clk`` cycles, with both clocks
@@ -181,7 +182,7 @@ Every input lands in a register and every output leaves one, with no logic in be
    * - every port in the shift mode
      - 4 ns
 
-The tables below are generated from the Liberty views and the check of the hand-off constraints of f18. They give
+The tables below are generated from the Liberty views and the check of the hand-off constraints of f19. They give
 the block's own share of each budget as the views state it, and the slack that the views imply beside sign-off's.
 
 .. include:: port_timing.rst
@@ -252,9 +253,9 @@ removal keep them.
 
 On the outline of release 1.1, 158 of the grid's 228 points (12 rows by 19 columns) take a group, which gives
 1,264 spare gates and 158 tie cells. We chose the pitch for about 1% of the placed cells: 1% of the 128,000 cells
-that release 1.1 aims at is 1,280 gates, or 160 groups of eight. In layout f18 all 1,422 cells are in the final
+that release 1.1 aims at is 1,280 gates, or 160 groups of eight. In layout f19 all 1,422 cells are in the final
 database and netlist, with their tie nets routed, and the origin of every spare cell lies within 7.8 um of its
-group's grid point.
+group's grid point on f18 (not measured again on f19).
 
 Spare groups hold no flip-flops. A spare flip-flop would have its clock and data tied, so it would be a register that
 neither ``clk`` nor ``cfg_clk`` clocks and that lies on no scan chain. The scan stitching and the floorplan and scan

@@ -48,5 +48,11 @@ the rest a few minutes.
      - 19 minutes
      - empty HOME, beside f18's release run; gave the same routed figures as for b79aa08, since CI stops before
        the ECO round
+   * - 7ae1c51
+     - release 1.2's layout f19: the register-port repair with its skew check, pins kept off the north edge above
+       the staging SRAMs, the ECO round's clock edits held back on long nets, f19's views
+     - 22 minutes
+     - empty HOME, beside f19's whole sign-off; gave f19's routed figures (123,432 cells, +7.0 ps setup), and the
+       skew check passed (7 profiles of 732 falls, 2 s)
 
 The figures of later runs are in the runs table (:doc:`runs`) and in the record of the release layout's sign-off (:doc:`signoff_f16`).

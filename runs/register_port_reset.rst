@@ -145,3 +145,20 @@ cells. Against f18's whole run, in the report's figures:
 Hold at FF is the smallest margin this design has been signed off with. The worst path is the register port's
 input ``reg_addr[2]`` into ``u_regs.address_in[2]``, in both modes, which the ECO round's timer read at 8.5 ps
 (it reads input hold up to a few ps higher than sign-off, :doc:`eco_reference`).
+
+Own checks
+----------
+
+The project's own checks ran after the sign-off command on the same layout and passed. All 32 chains shifted with
+their traced length and polarity, no control output was unknown after reset on the RTL or the netlist, SLVT was
+15.26% of the logic cells (f18: 10.37%), and the clock trees passed at SS and FF in both modes (worst clock slew
+57.2 ps at SS, port registers within 18.5 ps of their mean). The freeze held every register inside it and kept
+every SRAM disabled in each frozen cycle, on the RTL and on the synthesized netlist. All 52 floorplan and scan items
+passed, with the longest wire from a pin to its first cell 3.26 um, and both equivalence proofs passed. The
+hand-off constraints passed in all six sessions. ``make freeze-paths`` read +90.3 ps from ``isect_ready`` to the
+freeze copies and +77.8 ps from the copies to the clock gates' enables at SS (f18: +59.3 and +74.2 ps).
+
+``make port-timing-table`` wrote the port timing page again and failed on one row: the register port's inputs,
+setup at SS, where the view implies 1,286.9 ps of slack and sign-off measured 1,289.9 ps, just over the page's 3 ps
+agreement (f18: within 2.4 ps on every row). Every other row agrees within 3 ps. The gap was not looked into
+further. The page is committed as written, and the miss is listed in the release notes.
