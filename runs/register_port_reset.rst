@@ -162,3 +162,13 @@ freeze copies and +77.8 ps from the copies to the clock gates' enables at SS (f1
 setup at SS, where the view implies 1,286.9 ps of slack and sign-off measured 1,289.9 ps, just over the page's 3 ps
 agreement (f18: within 2.4 ps on every row). Every other row agrees within 3 ps. The gap was not looked into
 further. The page is committed as written, and the miss is listed in the release notes.
+
+Release run
+-----------
+
+A clone of 7ae1c51 built f19 from the RTL with ``make`` of the GDS, views, picture, floorplan check and
+equivalence, and was then moved to c7a0afe, the release commit, whose changes since 7ae1c51 are records and
+documents only. Its ECO DEF and netlist equal the working copy's byte for byte. ``make signoff
+SIGNOFF_ARGS=--release`` started there at 05:16 by the machine's clock and had passed 24 checks when this record
+was written, lock and rebuilt among them. The exception audit, which took most of the working copy's run, and the
+checks after it had not finished, so the release bars are not yet met on record.
