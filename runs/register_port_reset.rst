@@ -169,6 +169,11 @@ Release run
 A clone of 7ae1c51 built f19 from the RTL with ``make`` of the GDS, views, picture, floorplan check and
 equivalence, and was then moved to c7a0afe, the release commit, whose changes since 7ae1c51 are records and
 documents only. Its ECO DEF and netlist equal the working copy's byte for byte. ``make signoff
-SIGNOFF_ARGS=--release`` started there at 05:16 by the machine's clock and had passed 24 checks when this record
-was written, lock and rebuilt among them. The exception audit, which took most of the working copy's run, and the
-checks after it had not finished, so the release bars are not yet met on record.
+SIGNOFF_ARGS=--release`` then ran there. The sign-off command took about 125 minutes, again mostly in the exception
+audit::
+
+    SIGNOFF PASS kalimba_lod: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with ``lock``, ``rebuilt`` (6 of 6) and ``record`` (23 of 23 figures within 2% of f19's) among the passes. The
+project's own checks that ``make signoff`` runs after the command had not finished when this record was written;
+they passed on the same layout in the working copy (above).
