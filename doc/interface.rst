@@ -64,9 +64,9 @@ Effect of ``rst_n`` alone
 * Outstanding L1 requests are forgotten. Integration requirement: the L1 side of the link is reset by the same
   ``rst_n``, so no line is returned for a request that was made before the reset.
 * A register access that has not been acknowledged when ``rst_n`` falls is performed after the release, so a
-  write takes effect on the reset values. ``reg_ack`` rises only after the release. The fall is sampled at each
-  ``cfg_clk`` edge by ``reg_ack``'s own register, so a fall within that register's setup time of the edge at which
-  ``reg_ack`` rises counts as a fall after the acknowledge.
+  write takes effect on the reset values. ``reg_ack`` rises only after the release. The fall reaches
+  ``reg_ack``'s own register through the ``cfg_clk`` copy, so a fall shortly before the edge at which ``reg_ack``
+  rises, by less than that path's delay plus the register's setup time, counts as a fall after the acknowledge.
 * An access whose ``reg_ack`` rose before ``rst_n`` fell is complete and is not performed again, so a write it made
   is lost with the other settings. ``reg_ack`` stays high until ``reg_req`` falls and then falls as in any handshake.
 * The pass-through ignores ``rst_n`` and keeps its two-cycle latency throughout.

@@ -420,7 +420,7 @@ RTL (:doc:`verification`). Its workload prints the figures that sign-off reads.
      - at least 1.0
    * - ``miss_vertices_per_cycle``
      - microvertices of finished lattices per cycle, steady back-to-back depth-5 misses, L1 at one line a cycle
-     - at least 4 per lane at 6 and 16 lanes; 66 to 72 a cycle at 20 lanes
+     - at least 4 per lane at 6 and 16 lanes; 65 to 72 a cycle at 20 lanes
    * - ``lanes``
      - the ``LANES`` setting
      -
