@@ -54,5 +54,9 @@ the rest a few minutes.
      - 22 minutes
      - empty HOME, beside f19's whole sign-off; gave f19's routed figures (123,432 cells, +7.0 ps setup), and the
        skew check passed (7 profiles of 732 falls, 2 s)
+   * - 7469f10
+     - the specification's miss-rate bound at 20 lanes and the ``rst_n`` window at ``reg_ack`` (documents only)
+     - 22 minutes
+     - empty HOME; gave the same routed figures as for 7ae1c51 (123,432 cells, +7.1 ps setup)
 
 The figures of later runs are in the runs table (:doc:`runs`) and in the record of the release layout's sign-off (:doc:`signoff_f16`).
